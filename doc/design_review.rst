@@ -13,12 +13,13 @@ serious when its case loses or corrupts a context, deadlocks or misses a
 requirement, and minor when it costs area, time or consistency without loss.
 Findings R1 to R14 come from the plan review, M1 to M7 from the protocol
 models of section 2, and L1 from the top's layout runs, with the change it
-led to reviewed in the same way.
+led to reviewed in the same way. S1 to S3 come from a second review of the
+plan, and each had already been fixed in the specification.
 
 The bench runs named below are runs of the top-level testbench: workload,
 latency, contention, overflow, backpressure, core_reset, apb_reset, registers
 and reviews. Run bench-01 is the record of all nine, which pass at both
-levels, and the reviews run holds the named cases for M1 to M7. A test is
+levels, and the reviews run holds the named cases for M1 to M7 and S1 to S3. A test is
 marked planned until a run record shows its result. Runs synth-01,
 partition-01, partition-03 and partition-04 are the records of the first
 synthesis, the partition's outline, its first placement and its clock tree.
@@ -233,6 +234,37 @@ The table gives each finding with its fix and the test or run that covers it.
 |      | cluster-09).                           |          |                                        | stand west of a fill stage at    |
 |      |                                        |          |                                        | the face, and no IR run on the   |
 |      |                                        |          |                                        | taller die. Open.                |
++------+----------------------------------------+----------+----------------------------------------+----------------------------------+
+| S1   | An engine with all eight threads       | serious  | None beyond the specification. A       | reviews run, task                |
+|      | resident takes restore B only once its |          | refill that waits for a staging slot   | refill_waits_for_save on engines |
+|      | next save N is in. B fills the restore |          | does not hold the SRAM, so save halves | 0 and 7: N taken 16 cycles and   |
+|      | slice and staging slots 2 and 3,       |          | are written meanwhile, and the engine  | C's last beat 24 cycles after    |
+|      | refill C has read rows 0 and 1 and     |          | may hold its restore ready until its   | the hints, against a bound of    |
+|      | waits for slot 2, and the second half  |          | save is taken.                         | 32. Run bench-02.                |
+|      | of the earlier save E waits in the     |          |                                        |                                  |
+|      | spill buffer. If the waiting refill    |          |                                        |                                  |
+|      | kept the SRAM, E's half and so N's     |          |                                        |                                  |
+|      | beats 2 and 3 would never go in, and   |          |                                        |                                  |
+|      | the engine would hang.                 |          |                                        |                                  |
++------+----------------------------------------+----------+----------------------------------------+----------------------------------+
+| S2   | An engine swaps every 8 cycles, a hint | serious  | As M6. While the fetch waits at the    | reviews run, task                |
+|      | for a parked context arrives every 8   |          | head of the spill channel no new       | fetch_under_full_load on engine  |
+|      | cycles and three contexts are already  |          | refill starts, and the fetched context | 3, the hint at each of the 8     |
+|      | waking. A hint then sets fetch-pending |          | now has a bound of 30+4c cycles from   | phases of the swap with 4 or 5   |
+|      | on a write-around record. Refills      |          | its hint for column c (interface,      | contexts waking: fetch taken 22  |
+|      | reuse each staging slot as it drains,  |          | section 9).                            | to 25 cycles and the context     |
+|      | so the buffer is never wholly free,    |          |                                        | restored 36 to 39 cycles after   |
+|      | and a priority 7 fetch would wait for  |          |                                        | the hint, against 28 and 42. Run |
+|      | ever behind priority 0 refills.        |          |                                        | bench-02.                        |
++------+----------------------------------------+----------+----------------------------------------+----------------------------------+
+| S3   | A core reset pulse of one cycle with a | minor    | As M7. ``core_rst_n`` must be low for  | reviews run, task                |
+|      | three-stage reset pipeline. The        |          | at least 4 cycles, the three stages    | reset_at_minimum: a 4-cycle      |
+|      | engines and cluster memory run again   |          | and the registered ready, and a        | reset with a write-around and a  |
+|      | before the logic is reset, so a save   |          | shorter pulse is outside the           | refill waiting at the ports, and |
+|      | beat taken just after the pulse is     |          | specification. The proposed 5 cycles   | every engine's beat 0 taken at   |
+|      | erased, and write-around beats from    |          | are not needed, because at 4 the first | edge H+4 and kept, nothing from  |
+|      | before it reach cluster memory that    |          | transfer is at edge H+4, after the     | before the reset seen. Run       |
+|      | was already cleared.                   |          | logic's first normal update.           | bench-02.                        |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 
 2 Protocol model findings

@@ -580,7 +580,31 @@ hint. Two hints for one engine in the same cycle count as contention. They
 are checked separately, and the second context's last beat must be taken at
 most 16 cycles after the hints. Back-pressure on the restore port and a fetch
 that holds the staging buffer are contention too, and no latency bound
-applies to them.
+applies to the contexts that they delay.
+
+A context fetched from cluster memory has a bound of its own, which holds
+with its engine at the full swap rate and any number of its contexts
+waking, because no new refill starts while the fetch waits at the head of
+the spill channel (section 10). The bound assumes that cluster memory
+answers in the cycle after the fetch with four consecutive beats and that no
+other engine requests at the arbiter. For a partition in column c (engines c
+and c+4), the fetch is taken at ``cluster_request`` at most 19+3c cycles
+after the hint, and the last restore beat at most 30+4c cycles after it. The
+table gives the steps, counted from the edge that samples the hint.
+
+============  ===================================================================
+Cycles        Step
+============  ===================================================================
+3             Tag compare sets fetch-pending, and the fetch stands at the head.
+12            The refill in progress, granted by cycle 4 and delayed at most 2
+              cycles by a save half, has left the staging buffer.
+13            ``spill_request`` is high.
+15+c          The request has reached the arbiter, and its grant register is set.
+19+3c         ``cluster_request_valid`` with the fetch, taken at once.
+20+3c, 23+3c  Beats 0 and 3 at ``cluster_response``.
+25+4c         Beat 3 at the partition's fill pins.
+30+4c         Beat 3 taken at the restore port, 4 beats after beat 0.
+============  ===================================================================
 
 10 Where requests meet
 ======================
@@ -793,8 +817,9 @@ A core reset alone has these outcomes:
   with that error or, if the APB side had already taken the word, with the
   data captured before the reset.
 
-A save offered from the first cycle after a core reset is taken at edge H+4
-at the earliest, and a hint is taken from edge H+3.
+A save offered from the first cycle after a core reset is taken at edge H+4,
+because every entry and spill slot is then free, and a hint is taken from
+edge H+3.
 
 12.2 APB reset
 --------------

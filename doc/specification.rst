@@ -422,7 +422,9 @@ its place in the spill channel at that moment, behind the record's own
 write-around. The fetch asks the arbiter once it is at the head of the
 channel, the write-around has been sent and the whole staging buffer is
 empty. While it waits at the head, no new refill is granted in that
-partition, so refills cannot hold it off (Cirque-CSU design review, M6). The
+partition, so refills cannot hold it off (Cirque-CSU design review, M6 and
+S2), and the fetched context is restored within the bound of the Cirque-CSU
+interface, section 9, even at the full swap rate. The
 staging buffer is then reserved for its beats, so the return path does not
 stall (section 14.1). The fetched beats are held until beat 3 has arrived, so
 that an error never leaves part of a context at the engine, and then leave

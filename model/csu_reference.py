@@ -37,6 +37,11 @@ RESET_PIPELINE = 3         # core_rst_n stages before the logic uses it
 RESET_MINIMUM = 4          # shortest core_rst_n pulse, in cycles
 RESTORE_LIMIT = 14         # uncontended hint to last restore beat
 
+
+def fetch_bound(column):
+    """Hint to the last beat of a fetched context at the full swap rate."""
+    return 30 + 4 * column
+
 REGISTERS = {
     0x000: "ID", 0x004: "OVERFLOW_LIMIT", 0x008: "STATE", 0x010: "ERROR",
     0x014: "PARKED_LOW", 0x018: "PARKED_HIGH", 0x01C: "RECORDS_LOW",
@@ -294,6 +299,8 @@ class Cluster:
             partition.clear()
         self.memory.clear()
         self.memory_pending.clear()
+        # cluster memory drives no ready in reset, so later requests never arrive
+        self.requests = [request for request in self.requests if request.time < now]
         self.responses.clear()
         self.clear_counters()
         self.reset_until = now + cycles + RESET_PIPELINE
@@ -794,11 +801,52 @@ def scenario_errors(check, contexts):
     check.equal("nothing restored after a fetch error", cluster.restores_of(2), [])
 
 
+def scenario_s2_fetch_under_load(check, contexts):
+    """A fetch under the full swap rate, with three contexts always waking."""
+    events = fill_store(3, contexts)
+    start = 4 * contexts + 10
+    events += [Save(start, 3, 0x90, 7, context(0x90))]
+    events += [Hint(start + 20 + 2 * n, 3, 0x100 + n) for n in range(4)]
+    load = start + 80
+    stored = [0x100 + n for n in range(4, contexts)]
+    events += [Hint(load + n, 3, stored.pop(0), lane=1) for n in range(3)]
+    for n in range(24):
+        events += [Save(load + 8 * n, 3, 0x500 + n, 0, context(0x500 + n)),
+                   Hint(load + 8 * n + 4, 3, stored.pop(0))]
+    events += [Hint(load + 8 * 12 + 1, 3, 0x90, lane=2)]
+    cluster = Cluster(contexts).run(events)
+    fetched = [r for r in cluster.restores_of(3) if r.tag == 0x90]
+    check.equal("S2 fetched context restored", [(r.source, r.data) for r in fetched],
+                [("memory", context(0x90))])
+    check.equal("S2 fetch within its bound",
+                fetched[0].last_beat - fetched[0].hint_time <= fetch_bound(3), True)
+    check.equal("S2 every hinted context restored", len(cluster.restores_of(3)), 4 + 3 + 24 + 1)
+
+
+def scenario_s3_minimum_reset(check, contexts):
+    """A core reset of the minimum width in mid-traffic, then saves under the same tags."""
+    events = fill_store(1, contexts)
+    start = 4 * contexts + 10
+    events += [Save(start, 1, 0x71, 4, context(0x71, 0), gaps=(6, 0, 0)),
+               Save(start, 0, 0x72, 3, context(0x72, 0)), Hint(start + 8, 0, 0x72),
+               CoreReset(start + 10, RESET_MINIMUM)]
+    after = start + 10 + RESET_MINIMUM + RESET_PIPELINE + 1
+    events += [Save(after, 1, 0x71, 4, context(0x71, 1)), Save(after, 0, 0x72, 3, context(0x72, 1)),
+               Hint(after + 10, 1, 0x71), Hint(after + 10, 0, 0x72, lane=1)]
+    cluster = Cluster(contexts).run(events)
+    restored = [(r.engine, r.tag, r.data, r.source) for r in cluster.restores
+                if r.first_beat > start + 10]
+    check.equal("S3 only contexts saved after the reset",
+                sorted(restored), [(0, 0x72, context(0x72, 1), "sram"), (1, 0x71, context(0x71, 1), "sram")])
+    check.equal("S3 nothing reaches cluster memory after the reset",
+                [r for r in cluster.requests if r.time > start + 10], [])
+
+
 SCENARIOS = [scenario_refill, scenario_r1_back_to_back, scenario_r2_fetch_order,
              scenario_r3_half_written, scenario_r5_resets, scenario_r7_configuration,
              scenario_r8_saturation, scenario_fetch_holds_refills, scenario_reselect,
              scenario_wake_at_free, scenario_bank_sharing, scenario_deferred_half,
-             scenario_errors]
+             scenario_errors, scenario_s2_fetch_under_load, scenario_s3_minimum_reset]
 
 
 def selftest(wrong=None, contexts=None):

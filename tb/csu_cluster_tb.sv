@@ -17,6 +17,12 @@ module csu_cluster_tb;
   localparam int SAVE_HOLD_LATENCY   = 13;
   localparam int HINT_LEAD           = 16;
 
+  // Hints at edge 0 for refills B and C: B's rows are read at 6 to 9, C's
+  // rows 0 and 1 at 10 and 11, two save halves at 12 to 15, the last save
+  // beats are taken by 17 and the 8 restore beats by 25. One swap period
+  // more gives the bound.
+  localparam int REFILL_SAVE_BOUND   = 32;
+
   // A sample of core_rst_n reaches the logic through three register stages,
   // and the ready and valid outputs are registers behind that logic.
   localparam int RESET_DELAY = 4;
@@ -354,6 +360,7 @@ module csu_cluster_tb;
   bit          idle_noise;
   int          failures;
   string       test_name;
+  string       review_fault;
 
   // Saved contexts by {engine, tag}
   context_t    board [bit [31:0]];
@@ -378,6 +385,7 @@ module csu_cluster_tb;
   restore_note_t restore_log        [ENGINE_COUNT][$];
   int            ready_percent      [ENGINE_COUNT];
   bit            hold_restore       [ENGINE_COUNT];
+  bit            restore_after_save [ENGINE_COUNT];
   bit            lead_check;
   int            worst_lead;
 
@@ -796,8 +804,13 @@ module csu_cluster_tb;
     end
   endfunction
 
+  // An engine with all its threads resident may take a restore only once
+  // its own pending save has gone in, which restore_after_save models.
   function automatic void plan_restore_ready(int engine);
+    bit save_pending;
+    save_pending = save_active[engine] || save_jobs[engine].size() > 0;
     restore_ready_next[engine] = !hold_restore[engine]
+                                 && !(restore_after_save[engine] && save_pending)
                                  && ($urandom_range(99, 0) < ready_percent[engine]);
   endfunction
 
@@ -3859,8 +3872,349 @@ module csu_cluster_tb;
     check_registers("after the shortest reset");
   endtask
 
+  // S1: a refill that waits for a staging slot must leave the SRAM to the
+  // save halves, because the engine takes restore beats only once its next
+  // save is in. Refill B is held whole in the restore slice and staging
+  // slots 2 and 3, refill C has read rows 0 and 1 and waits for slot 2, the
+  // second half of save S1 waits in the spill buffer and beats 2 and 3 of
+  // save S2 wait for it. Every save and restore must then finish in bound.
+  task automatic refill_waits_for_save(int engine);
+    logic [23:0] held_tag;
+    logic [23:0] waiting_tag;
+    logic [23:0] deferred_tag;
+    logic [23:0] next_tag;
+    int          start;
+    int          deferred_done;
+    int          next_done;
+    int          held_shown;
+    int          next_beats_shown;
+    int          held_first;
+    int          held_last;
+    int          waiting_first;
+    int          waiting_last;
+    held_tag     = fresh_tag(engine);
+    waiting_tag  = fresh_tag(engine);
+    deferred_tag = fresh_tag(engine);
+    next_tag     = fresh_tag(engine);
+    save_context(engine, held_tag, 3'd6);
+    save_context(engine, waiting_tag, 3'd2);
+    wait_engine_idle(engine, 300, "refill beside save setup");
+    wait_cycles(6);
+    clear_restore_logs();
+
+    // Hints at edge start reach the SRAM from start+6, so the second half
+    // of S1 is in the spill buffer just as refill B starts.
+    restore_after_save[engine] = 1'b1;
+    if (review_fault == "restore_held") begin
+      hold_restore[engine] = 1'b1;
+    end
+    start = cycle + 12;
+    save_context_with_gaps(engine, deferred_tag, 3'd1, start - 6, 0, 0, 8, 0);
+    save_context(engine, next_tag, 3'd5);
+    hint(engine, held_tag, 0, start);
+    hint(engine, waiting_tag, 1, start);
+
+    deferred_done    = -1;
+    next_done        = -1;
+    held_shown       = -1;
+    next_beats_shown = -1;
+    while (deferred_done < 0 || next_done < 0 || restore_log[engine].size() < 2) begin
+      @(negedge core_clk);
+      if (deferred_done < 0 && context_saved(engine, deferred_tag)) begin
+        deferred_done = cycle;
+      end
+      if (next_done < 0 && context_saved(engine, next_tag)) begin
+        next_done = cycle;
+      end
+      if (held_shown < 0 && restore_valid[engine] && restore_tag[engine] == held_tag) begin
+        held_shown       = cycle;
+        next_beats_shown = has_context(engine, next_tag) ? board[key_of(engine, next_tag)].beats_saved : 0;
+      end
+      if (cycle > start + REFILL_SAVE_BOUND) begin
+        fail_and_stop($sformatf("engine %0d hangs: %0d cycles after the hints, S1 %s, S2 %s, %0d of 2 restores delivered",
+                                engine, cycle - start, deferred_done < 0 ? "unfinished" : "saved",
+                                next_done < 0 ? "unfinished" : "saved", restore_log[engine].size()));
+      end
+    end
+    restore_after_save[engine] = 1'b0;
+
+    held_first    = restore_log[engine][0].first_edge;
+    held_last     = restore_log[engine][0].last_edge;
+    waiting_first = restore_log[engine][1].first_edge;
+    waiting_last  = restore_log[engine][1].last_edge;
+    $display("refill beside save, engine %0d: S1 saved at +%0d, S2 saved at +%0d, B shown at +%0d with S2 at %0d beats, B +%0d to +%0d, C +%0d to +%0d, bound %0d",
+             engine, deferred_done - start, next_done - start, held_shown - start, next_beats_shown,
+             held_first - start, held_last - start, waiting_first - start, waiting_last - start, REFILL_SAVE_BOUND);
+
+    // The case holds only if B waited at the port while S2 stood at beat 2,
+    // and C's rows 0 and 1 were read while B held the slots.
+    if (restore_log[engine][0].tag != held_tag || restore_log[engine][1].tag != waiting_tag) begin
+      fail($sformatf("engine %0d restored %h then %h, expected B %h then C %h", engine,
+                     restore_log[engine][0].tag, restore_log[engine][1].tag, held_tag, waiting_tag));
+    end
+    if (held_shown < 0 || next_beats_shown != 2 || held_first <= next_done) begin
+      fail($sformatf("engine %0d: B was not held at the port with S2 at beat 2 (S2 had %0d beats)", engine,
+                     next_beats_shown));
+    end
+    if (waiting_first != held_last + 1) begin
+      fail($sformatf("engine %0d: C's first beat at +%0d did not follow B's last at +%0d", engine,
+                     waiting_first - start, held_last - start));
+    end
+  endtask
+
+  // S2: a fetch under the full swap rate of one engine, with three parked
+  // contexts always waking, for each phase of the hint against the
+  // engine's 8-cycle swap. Every refilled context is priority 0 and every
+  // fetched one priority 7.
+  task automatic fetch_under_full_load(int engine);
+    logic [23:0] stored [$];
+    logic [23:0] records [$];
+    logic [23:0] tag;
+    int          phase_base;
+    int          start;
+    int          fetch_edge;
+    int          fetch_latency;
+    int          worst_fetch;
+    int          worst_restore;
+    int          backlog;
+    int          position;
+    int          issue_bound;
+    int          restore_bound;
+
+    // Records: a full store, eight write-arounds, then the store emptied
+    /* verilator unroll_disable */
+    for (int index = parked_in_store(engine); index < STORE_DEPTH; index++) begin
+      tag = fresh_tag(engine);
+      stored.push_back(tag);
+      save_context(engine, tag, 3'd0);
+    end
+    wait_quiet(2000, "fetch under load setup");
+    for (int phase = 0; phase < 8; phase++) begin
+      tag = fresh_tag(engine);
+      records.push_back(tag);
+      save_context(engine, tag, 3'd7);
+    end
+    wait_quiet(1000, "fetch under load setup");
+    @(negedge core_clk);
+    foreach (stored[index]) begin
+      hint(engine, stored[index], -1, -1);
+    end
+    wait_quiet(2000, "fetch under load setup");
+    if (response_delay == 0 && review_fault == "slow_memory") begin
+      response_delay = 40;
+    end
+
+    // Bounds from the hint, for column c: compare 3, the refill in progress
+    // out of the staging buffer by 12, spill_request by 13, the arbiter
+    // 1+c and its grant register 1, cluster_request_valid 4+2c after it, so
+    // the fetch leaves by 19+3c. Cluster memory answers in the next cycle
+    // with 4 beats, fill pins 2+c later, and the context leaves like a
+    // refill 2 cycles after beat 3 with its 4 beats, by 30+4c.
+    issue_bound   = 19 + 3 * (engine % 4);
+    restore_bound = 30 + 4 * (engine % 4);
+    worst_fetch   = 0;
+    worst_restore = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      @(negedge core_clk);
+      generator_defaults(engine);
+      generator_save_period[engine] = 8;
+      generator_hint_period[engine] = 8;
+      generator_phase[engine]       = cycle % 8;
+      generator_pool_target[engine] = 8;
+      generator_hint_age[engine]    = 8;
+      generator_hint_oldest[engine] = 1'b1;
+      generator_backlog[engine]     = 4;
+      generator_enabled[engine]     = 1'b1;
+      phase_base = cycle;
+      while (!generator_hint_started[engine]) begin
+        @(negedge core_clk);
+      end
+
+      wait_cycles(96);
+
+      // The record's hint, phase cycles after a save slot. Refills go ahead
+      // of save halves, so a standing backlog drains at the cost of the save
+      // rate, and the three extra waking contexts are hinted just before.
+      start = cycle + 24 - (cycle - phase_base) % 8 + phase;
+      tag   = records.pop_front();
+      for (int index = 0; index < 3; index++) begin
+        hint(engine, generator_pool_tag[engine].pop_front(), (engine + 2) % LANE_COUNT, start - 8 + index);
+        void'(generator_pool_edge[engine].pop_front());
+      end
+      hint(engine, tag, (engine + 1) % LANE_COUNT, start);
+      request_log.delete();
+      restore_log[engine].delete();
+      backlog    = -1;
+      fetch_edge = -1;
+      position   = -1;
+      while (position < 0) begin
+        @(negedge core_clk);
+        if (cycle == start) begin
+          backlog = pending_restores[engine] - 1;
+        end
+        foreach (request_log[index]) begin
+          if (fetch_edge < 0 && !request_log[index].write && request_log[index].engine == engine
+              && request_log[index].tag == tag) begin
+            fetch_edge = cycle;
+          end
+        end
+        foreach (restore_log[engine][index]) begin
+          if (restore_log[engine][index].tag == tag) begin
+            position = index;
+          end
+        end
+        if (cycle > start + restore_bound + 40) begin
+          fail_and_stop($sformatf("engine %0d: the context in cluster memory is not restored %0d cycles after its hint (fetch %s)",
+                                  engine, cycle - start, fetch_edge < 0 ? "not sent" : "sent"));
+        end
+      end
+      fetch_latency = fetch_edge - start;
+      $display("fetch under load, engine %0d phase %0d: %0d waking at the hint, fetch sent at +%0d, restored at +%0d after %0d refills, bounds %0d and %0d",
+               engine, phase, backlog, fetch_latency, restore_log[engine][position].latency, position,
+               issue_bound, restore_bound);
+      if (backlog < 3) begin
+        fail($sformatf("engine %0d phase %0d: only %0d contexts were waking at the record's hint", engine, phase, backlog));
+      end
+      if (fetch_latency > issue_bound) begin
+        fail($sformatf("engine %0d phase %0d: fetch sent %0d cycles after its hint, bound %0d", engine, phase,
+                       fetch_latency, issue_bound));
+      end
+      if (restore_log[engine][position].latency > restore_bound) begin
+        fail($sformatf("engine %0d phase %0d: fetched context restored %0d cycles after its hint, bound %0d", engine,
+                       phase, restore_log[engine][position].latency, restore_bound));
+      end
+      if (fetch_latency > worst_fetch) begin
+        worst_fetch = fetch_latency;
+      end
+      if (restore_log[engine][position].latency > worst_restore) begin
+        worst_restore = restore_log[engine][position].latency;
+      end
+      drain_generators(1000, "fetch under load");
+    end
+    response_delay = 0;
+    $display("fetch under load, engine %0d: worst fetch +%0d, worst restore +%0d", engine, worst_fetch, worst_restore);
+  endtask
+
+  // S3: a core reset at the minimum width in mid-traffic. A write-around
+  // waits at the cluster-memory port and a refill at the restore port, and
+  // every engine offers a save from the first cycle after the reset, two of
+  // them under the tags in flight. Each save must be taken at edge H+4 and
+  // kept, and nothing from before the reset may reach cluster memory or a
+  // restore port.
+  task automatic reset_at_minimum();
+    logic [23:0] around_tag;
+    logic [23:0] refill_tag;
+    logic [23:0] new_tags [ENGINE_COUNT];
+    int          length;
+    int          first_cycle;
+    int          waited;
+    bit          all_saved;
+
+    length = RESET_DELAY;
+    if (review_fault == "short_reset") begin
+      if (!$value$plusargs("review_reset_cycles=%d", length)) begin
+        length = 1;
+      end
+    end
+    @(negedge core_clk);
+    random_traffic(2, 7);
+
+    // Engine 1: beat 1 of a write-around waits at the port
+    fill_store(1, STORE_DEPTH - parked_in_store(1));
+    wait_engine_idle(1, 2000, "minimum reset setup");
+    around_tag       = fresh_tag(1);
+    stall_engine     = 1;
+    stall_after_beat = 0;
+    save_context(1, around_tag, 3'd4);
+    waited = 0;
+    while (!(request_stalled && cluster_request_valid && cluster_request_tag == around_tag
+             && cluster_request_beat == 2'd1)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 200) begin
+        fail_and_stop("minimum reset setup: beat 1 of engine 1's write-around never waited at the port");
+      end
+    end
+
+    // Engine 0: a refill waits at the restore port
+    refill_tag = fresh_tag(0);
+    save_context(0, refill_tag, 3'd3);
+    wait_saved(0, refill_tag, 200, "minimum reset setup");
+    wait_cycles(6);
+    hold_restore[0] = 1'b1;
+    hint(0, refill_tag, 0, -1);
+    waited = 0;
+    while (!(restore_valid[0] && restore_tag[0] == refill_tag)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 100) begin
+        fail_and_stop("minimum reset setup: engine 0's refill never reached the port");
+      end
+    end
+
+    pulse_core_reset(length, first_cycle);
+    hold_restore[0] = 1'b0;
+    /* verilator unroll_disable */
+    for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
+      new_tags[engine] = engine == 0 ? refill_tag : engine == 1 ? around_tag : fresh_tag(engine);
+      save_context_with_gaps(engine, new_tags[engine], 3'(engine), first_cycle, 0, 0, 0, 0);
+    end
+    clear_restore_logs();
+    waited    = 0;
+    all_saved = 1'b0;
+    while (!all_saved) begin
+      @(negedge core_clk);
+      waited++;
+      all_saved = 1'b1;
+      /* verilator unroll_disable */
+      for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
+        if (!context_saved(engine, new_tags[engine])) begin
+          all_saved = 1'b0;
+        end
+      end
+      if (waited > 100) begin
+        fail_and_stop($sformatf("a save offered from the first cycle after a %0d-cycle reset was not taken", length));
+      end
+    end
+    /* verilator unroll_disable */
+    for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
+      if (board[key_of(engine, new_tags[engine])].first_save_edge != first_cycle + RESET_DELAY) begin
+        fail($sformatf("engine %0d: beat 0 offered from edge H took edge H+%0d, expected H+%0d", engine,
+                       board[key_of(engine, new_tags[engine])].first_save_edge - first_cycle, RESET_DELAY));
+      end
+    end
+    $display("minimum reset: core_rst_n low for %0d cycles, every engine's beat 0 taken at edge H+%0d",
+             length, board[key_of(0, new_tags[0])].first_save_edge - first_cycle);
+
+    // Only the new contexts come back, each from the SRAM
+    hint(0, new_tags[0], 0, -1);
+    hint(1, new_tags[1], 1, -1);
+    wait_engine_idle(0, 200, "save after the minimum reset");
+    wait_engine_idle(1, 200, "save after the minimum reset");
+    foreach (request_log[index]) begin
+      if (request_log[index].engine < 2) begin
+        fail($sformatf("engine %0d sent a %s for tag %h after the reset", request_log[index].engine,
+                       request_log[index].write ? "write-around beat" : "fetch", request_log[index].tag));
+      end
+    end
+    /* verilator unroll_disable */
+    for (int engine = 0; engine < 2; engine++) begin
+      if (restore_log[engine].size() != 1 || restore_log[engine][0].tag != new_tags[engine]
+          || restore_log[engine][0].fetched) begin
+        fail($sformatf("engine %0d restored %0d contexts after the reset, expected only tag %h from the SRAM",
+                       engine, restore_log[engine].size(), new_tags[engine]));
+      end
+    end
+    drain_generators(3000, "minimum reset");
+    hint_all_engines(3000, "minimum reset");
+    check_registers("after the minimum reset");
+  endtask
+
   task automatic test_reviews();
     int worst;
+    if (!$value$plusargs("review_fault=%s", review_fault)) begin
+      review_fault = "";
+    end
     hint_pairs_engine0();
     gapped_write_around();
     repeated_hints_held_restore(0);
@@ -3875,6 +4229,11 @@ module csu_cluster_tb;
     check_registers("reviews");
     shortest_reset(0);
     age_ties();
+    wait_quiet(1000, "reviews ages");
+    refill_waits_for_save(0);
+    refill_waits_for_save(7);
+    fetch_under_full_load(3);
+    reset_at_minimum();
     wait_quiet(1000, "reviews end");
     check_registers("reviews end");
   endtask
@@ -3921,6 +4280,7 @@ module csu_cluster_tb;
       restore_beat[engine]    = 0;
       ready_percent[engine]   = 100;
       hold_restore[engine]    = 1'b0;
+      restore_after_save[engine] = 1'b0;
       restore_waiting[engine] = 1'b0;
       stray_before_fetch[engine] = -1;
       response_at_edge[engine]   = -1;
@@ -3989,7 +4349,7 @@ module csu_cluster_tb;
       "core_reset":   return 12000;
       "apb_reset":    return 12000;
       "registers":    return 16000;
-      "reviews":      return 16000;
+      "reviews":      return 20000;
       default:        return 1000;
     endcase
   endfunction
