@@ -76,7 +76,7 @@ $(PARTITION)/3_pdn.stamp: $(PARTITION)/2_floorplan.odb flow/csu_partition/pdn.tc
 $(PARTITION)/4_place.odb: $(PARTITION)/4_place.stamp
 	$(OPENROAD) flow/csu_partition/place.tcl
 
-$(PARTITION)/4_place.stamp: $(PARTITION)/3_pdn.odb flow/csu_partition/place.tcl $(STAGE_COMMON) \
+$(PARTITION)/4_place.stamp: $(PARTITION)/3_pdn.odb flow/csu_partition/place.tcl $(STAGE_COMMON) flow/common/backend.tcl \
                             constraints/csu_partition_func.sdc FORCE
 	$(STAMP)
 
@@ -184,15 +184,15 @@ $(CLUSTER)/2_floorplan.stamp: $(CLUSTER)/1_synth.v $(PARTITION)/views/csu_partit
 $(CLUSTER)/3_pdn.odb: $(CLUSTER)/3_pdn.stamp
 	$(OPENROAD) flow/csu_cluster/pdn.tcl
 
-$(CLUSTER)/3_pdn.stamp: $(CLUSTER)/2_floorplan.odb flow/csu_cluster/pdn.tcl $(STAGE_COMMON) FORCE
+$(CLUSTER)/3_pdn.stamp: $(CLUSTER)/2_floorplan.odb flow/csu_cluster/pdn.tcl $(STAGE_COMMON) $(TECH) FORCE
 	$(STAMP)
 
 $(CLUSTER)/4_place.odb: $(CLUSTER)/4_place.stamp
 	$(OPENROAD) flow/csu_cluster/place.tcl
 
-$(CLUSTER)/4_place.stamp: $(CLUSTER)/3_pdn.odb flow/csu_cluster/place.tcl $(STAGE_COMMON) \
+$(CLUSTER)/4_place.stamp: $(CLUSTER)/3_pdn.odb flow/csu_cluster/place.tcl $(STAGE_COMMON) flow/common/backend.tcl \
                           flow/csu_cluster/reports.tcl flow/csu_cluster/picture.tcl flow/csu_partition/scan_swap.tcl \
-                          $(PARTITION)/views/csu_partition.lef constraints/csu_cluster_func.sdc FORCE
+                          $(PARTITION)/views/csu_partition.lef constraints/csu_cluster_func.sdc $(TECH) FORCE
 	$(STAMP)
 
 place: $(PARTITION)/4_place.odb $(CLUSTER)/4_place.odb

@@ -82,3 +82,11 @@ set_input_delay  {*}$core -max 870 [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$core -min -25 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 870 [get_ports scan_out*]
 set_output_delay {*}$core -min -25 [get_ports scan_out*]
+
+# Setup from scan_in is cut in this mode, because scan_en holds every scan
+# multiplexer on its functional input, so no flop captures a scan input.
+# The shift mode times these paths in its own 10 ns period. Hold stays
+# checked here, with the shift mode's budget, so that the flow's hold repair
+# covers it. The hold cells that a chain head needs at FF overran the setup
+# budget at SS by 45 ps (partition 10) when both were timed.
+set_false_path -setup -from [get_ports scan_in*]

@@ -48,7 +48,7 @@ set sdc [setting FUNC_SDC constraints/${level}_func.sdc]
 switch $stage {
   place {
     read_constraints $sdc
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_flow_rc
     estimate_parasitics -placement
     set parasitics placement
   }

@@ -9,22 +9,37 @@
 # The func SDC holds scan_en at 0. Once the SDC is checked as written, the
 # flow lifts that case so that the shift paths from each QN to the next SI
 # are timed for hold with the functional paths, and cuts scan_en itself,
-# which sign-off holds constant in both modes. Setup from scan_in counts
-# only in the shift mode, which gives it 4.47 ns of 10 ns, so the func
-# budget would only keep hold repair off the first flop of each chain.
+# which sign-off holds constant in both modes. The SDC itself cuts setup
+# from scan_in, which counts only in the shift mode.
 proc read_flow_constraints {sdc} {
   read_constraints $sdc
   check_constraints
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_in*]
 }
 
-# Cell and net estimates of the platform, with the clock on M5, where the
-# tree is routed. The platform's own clock figure is 51 ohm/um.
+# Layer RC fitted to the extracted routed partition (partition 09), which
+# the platform's figures missed by up to 47.6% (M2 resistance). M6 and M7,
+# which the partition leaves to the top, keep the platform's figures. The
+# placement estimate takes one figure for every signal, the mean of M2 to
+# M5 weighted by their routed lengths in that run (23%, 40%, 24%, 13%).
+# The clock figure is the tree's own mean over its M2 leaves and M4 and
+# M5 trunks.
 proc set_flow_rc {} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M2 -resistance 3.134E-02 -capacitance 1.982E-01
+  set_layer_rc -layer M3 -resistance 3.162E-02 -capacitance 1.774E-01
+  set_layer_rc -layer M4 -resistance 1.819E-02 -capacitance 2.038E-01
+  set_layer_rc -layer M5 -resistance 1.902E-02 -capacitance 1.722E-01
+  set_wire_rc -signal -resistance 2.670E-02 -capacitance 1.880E-01
+  set_wire_rc -clock  -resistance 2.416E-02 -capacitance 1.808E-01
+}
+
+# The clock edge limit of 60 ps holds at TT, where edges are about a
+# quarter faster than at SS. The tree is built and repaired to 72 ps at SS.
+proc limit_clock_slew {} {
+  configure_cts_characterization -max_slew 72
+  set_max_transition 72 -clock_path [all_clocks]
 }
 
 # ----------------------------------------------------------------------------

@@ -15,6 +15,7 @@ read_db [setting SCAN_ODB $build_dir/5_1_scan.odb]
 set func_sdc [setting FUNC_SDC constraints/csu_partition_func.sdc]
 read_flow_constraints $func_sdc
 set_flow_rc
+limit_clock_slew
 set_dont_use [lsearch -all -inline -not -regexp $::dont_use_cells {^(SDF|ICG)}]
 pad_cells
 set block [ord::get_db_block]
@@ -128,6 +129,7 @@ report_clock_arrivals core_clk
 # SDC finds once the tree is built.
 set ::clock_tree_built 1
 read_flow_constraints $func_sdc
+limit_clock_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corner_slack "tree"
@@ -139,7 +141,7 @@ report_corner_slack "tree"
 # The hold margin covers the change from estimated to extracted parasitics
 # and the few ps by which hold reads worse at the top than in the block.
 set hold_margin [setting HOLD_MARGIN 10]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -verbose
 repair_hold $hold_margin
 

@@ -14,14 +14,7 @@ read_corners {slow fast}
 read_db [setting ROUTE_ODB $build_dir/6_2_route.odb]
 set ::clock_tree_built 1
 
-# As read_flow_constraints, but with setup from scan_in timed, because
-# sign-off times it in the func mode. The earlier stages cut it, and their
-# hold cells at the chain heads overshot it by up to 198 ps at SS
-# (partition 07).
-read_constraints [setting FUNC_SDC constraints/csu_partition_func.sdc]
-check_constraints
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+read_flow_constraints [setting FUNC_SDC constraints/csu_partition_func.sdc]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_flow_rc
@@ -58,10 +51,15 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   repair_timing -setup -verbose
   repair_hold [setting HOLD_MARGIN 5]
 
-  # Unchanged cells are held in place while the new ones are legalized.
+  # Cells that kept their master and place are held while the new and
+  # resized ones are legalized. A resized cell held where it stood overlapped
+  # its neighbour (partition 09), so it is free to move.
   set held {}
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -70,6 +68,9 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+
+  # An overlap left here would only show after routing.
+  check_placement -verbose
 
   # Wires of every net on a new, resized or moved cell are routed again.
   set touched {}

@@ -2,6 +2,7 @@
 # place.tcl : placement and timing repair of csu_partition
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] .. common backend.tcl]
 source [setting TECH_SETUP build/tech/asap7.tcl]
 set build_dir [setting BUILD_DIR build/csu_partition]
 set_thread_count [setting NUM_CORES 4]
@@ -12,7 +13,7 @@ set_thread_count [setting NUM_CORES 4]
 read_corners {slow fast}
 read_db $build_dir/3_pdn.odb
 read_constraints [setting FUNC_SDC constraints/csu_partition_func.sdc]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_flow_rc
 
 # Synthesis bars the scan flops and clock gates, which are in place by now,
 # so repair may size them.
@@ -38,7 +39,7 @@ global_placement -timing_driven -routability_driven -density 0.60 \
 # port buffer as its driver. The case is lifted while the net is buffered.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup only. Hold is repaired once the clock tree is built.
