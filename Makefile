@@ -240,12 +240,14 @@ signoff-function-partition:
 signoff-function-cluster:
 	signoff run signoff/csu_cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function_cluster
 
-# Constraints and taps before routing: the partition on its placed database,
-# the top on its synthesized netlist
+# Constraints and taps before routing: the partition on its placed and
+# stitched database, the top on its synthesized netlist. The partition's
+# chains are stitched after placement, and until then its func SDC's cut
+# from scan_in matches no path, which sign-off fails.
 signoff-early: signoff-early-partition signoff-early-cluster
 
-signoff-early-partition: $(PARTITION)/4_place.odb
-	signoff run signoff/csu_partition.toml -j $(SIGNOFF_CORES) --early $(PARTITION)/4_place.odb
+signoff-early-partition: $(PARTITION)/5_1_scan.odb
+	signoff run signoff/csu_partition.toml -j $(SIGNOFF_CORES) --early $(PARTITION)/5_1_scan.odb
 
 signoff-early-cluster: $(CLUSTER)/1_synth.v
 	signoff run signoff/csu_cluster.toml -j $(SIGNOFF_CORES) --early $(CLUSTER)/1_synth.v

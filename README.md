@@ -71,7 +71,7 @@ The test command is `make test`, which `.ci/run` calls as `make -j 3 test`.
 It runs the reference model's scenarios,
 `signoff run --only lock,design,bench,mutants` and the coverage check at
 both levels, the four-state reset check on the RTL, the partition through
-placement (failing on an unconstrained endpoint, an unmatched constraint, an
+placement and scan stitching (failing on an unconstrained endpoint, an unmatched constraint, an
 illegal macro or an unconnected supply), the floorplan check with its failing
 case, and `signoff run --early` at both levels.
 
