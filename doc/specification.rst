@@ -563,6 +563,18 @@ gate the state table entries, each beat of the two context buffers and the
 wide pipeline registers. SRAMs, clock gates and synchronizers are reached only
 through their wrappers.
 
+In ``func`` the scan paths are not timed for setup. Setup from ``scan_in``
+is cut at both levels, and setup to ``scan_out`` at the top, because with
+``scan_en`` at 0 every scan flop takes its D input and no functional value
+leaves through ``scan_out``. The shift mode times these paths in its 10 ns
+period, and hold from ``scan_in`` stays timed in ``func`` with the shift
+mode's budget. The exceptions rest on the netlist's structure, which
+``make check-scan-paths`` proves on the stitched and final netlists of both
+levels: ``scan_in`` reaches only the SI pins of chain heads and the
+partitions' ``scan_in`` pins, through buffers, every SE pin follows
+``scan_en`` in phase, and each ``scan_out`` is driven only from the last flop
+of its chain or from a partition's ``scan_out`` pin.
+
 Configuration moves from the APB domain to the core as a held bus qualified
 by a synchronized request. Status is read as a snapshot that the core takes
 on a synchronized request. Both use the two-flop ``csu_synchronizer``.
