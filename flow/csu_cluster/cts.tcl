@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] .. common backend.tcl]
 source [file join [file dirname [info script]] notch.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 source [setting TECH_SETUP build/tech/asap7.tcl]
 set build_dir [setting BUILD_DIR build/csu_cluster]
 set views [setting PARTITION_VIEWS build/csu_partition/views]
@@ -19,6 +20,7 @@ read_db [setting SCAN_ODB $build_dir/5_1_scan.odb]
 set func_sdc [setting FUNC_SDC constraints/csu_cluster_func.sdc]
 read_flow_constraints $func_sdc
 set_flow_rc
+limit_clock_slew
 set_dont_use [lsearch -all -inline -not -regexp $::dont_use_cells {^(SDF|ICG)}]
 pad_cells
 set block [ord::get_db_block]
@@ -217,6 +219,7 @@ report_clock_arrivals apb_pclk
 # SDC finds once the tree is built.
 set ::clock_tree_built 1
 read_flow_constraints $func_sdc
+limit_clock_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corner_slack "tree"
@@ -226,7 +229,9 @@ report_corner_slack "tree"
 # ============================================================================
 # The hold margin covers the change from estimated to extracted parasitics.
 set hold_margin [setting HOLD_MARGIN 15]
-repair_design
+# Electrical limits as in placement, so the nets into the partitions' fill
+# and hint pins keep their repeaters.
+repair_design -slew_margin 50 -max_wire_length 150
 repair_timing -setup -verbose
 repair_hold $hold_margin
 repair_timing -setup -verbose
@@ -254,6 +259,8 @@ foreach corner {slow fast} {
   puts "$line  lag error [format %+.1f [dict get $errors $corner]] ps"
 }
 report_check_types -max_slew -max_capacitance -max_fanout
+report_partition_budgets
+report_request_ready $build_dir/5_2_cts.request_ready.rpt
 report_worst_paths slow 10 $build_dir/5_2_cts.paths.json
 report_design_area
 report_cell_usage

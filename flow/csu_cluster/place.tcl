@@ -2,6 +2,7 @@
 # place.tcl : placement and timing repair of csu_cluster
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] .. common backend.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] notch.tcl]
 source [setting TECH_SETUP build/tech/asap7.tcl]
@@ -17,7 +18,7 @@ read_liberty -corner slow $views/csu_partition_slow.lib
 read_liberty -corner fast $views/csu_partition_fast.lib
 read_db $build_dir/3_pdn.odb
 read_constraints [setting FUNC_SDC constraints/csu_cluster_func.sdc]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_flow_rc
 
 # Planned clock schedule
 # The partition's views carry its clock insertion, and the tree will clock
@@ -66,16 +67,102 @@ foreach tie [list $::tie_low $::tie_high] {
 global_placement -timing_driven -routability_driven -density 0.60
 
 # ============================================================================
+# Hint tag stage
+# ============================================================================
+# The hint tag bus reaches all eight partitions from one spine register a
+# bit. Its wire length is the same anywhere between the outer columns, so the
+# placer pulls the register towards its input stage at the notch, and the
+# west partitions' hint pins then miss their budget. Each register that
+# drives hint pins in more than two columns is moved to the middle of its
+# loads, with the inverter that synthesis puts after its QN. The buffers
+# that timing-driven placement left on those nets are removed, since they
+# stand where the register was, and repair buffers the nets again.
+set block [ord::get_db_block]
+notch_geometry
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set stages [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match hint_* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    set chain {}
+    set register ""
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      if {[[$driver getMaster] isSequential]} {
+        set register $driver
+        break
+      }
+      if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        break
+      }
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$register ne ""} {
+      set box [$iterm getBBox]
+      dict lappend stages $register [list [expr {([$box xMin] + [$box xMax]) / 2}] [[$inst getBBox] xMin] $chain]
+    }
+  }
+}
+
+set centred 0
+set buffers {}
+dict for {register loads} $stages {
+  set columns [lsort -unique [lmap load $loads {lindex $load 1}]]
+  if {[llength $columns] < 3} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set moved [list $register]
+  foreach load $loads {
+    foreach cell [lindex $load 2] {
+      if {[string match BUF* [[$cell getMaster] getName]]} {
+        lappend buffers [$cell getName]
+      } elseif {$cell ni $moved} {
+        lappend moved $cell
+      }
+    }
+  }
+  foreach inst $moved {
+    $inst setLocation $x [expr {$spine_middle - [[$inst getBBox] getDY] / 2}]
+  }
+  incr centred
+}
+set buffers [lsort -unique $buffers]
+if {[llength $buffers] > 0} {
+  remove_buffers {*}$buffers
+}
+utl::info FLW 424 "$centred hint registers moved to the middle of their loads, [llength $buffers] buffers removed"
+
+# ============================================================================
 # Nets on both sides of the notch
 # ============================================================================
 # A net with loads both above and below the notch, such as a column 3 fill
 # bit or a hint tag bit for partitions 3 and 7, gets its Steiner trunk on
 # the spine's centreline, straight through the notch. Each side's loads get
-# a buffer of their own in that side's half of the spine, placed between
-# the driver and the notch's west face and spread over at least 40 um of x
-# so the pairs do not crowd the face.
-set block [ord::get_db_block]
-notch_geometry
+# a buffer of their own beside the pins it drives, in that side's gap of
+# the half-spine beside the notch, so the top's part of the partitions'
+# input budgets runs on one wire from the driver and one short stub.
+set gaps [notch_gaps]
 
 proc notch_side {iterm} {
   set box [$iterm getBBox]
@@ -87,20 +174,16 @@ proc notch_side {iterm} {
 
 clear_notch_sides
 
-set reach    [ord::microns_to_dbu 150.0]
-set spread   [ord::microns_to_dbu 40.0]
-set split    0
+set split 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
     continue
   }
   set driver_side west
-  set driver_x $face_x
   set loads [dict create west {} upper {} lower {}]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver_side [notch_side $iterm]
-      set driver_x [[$iterm getBBox] xMin]
     } else {
       dict lappend loads [notch_side $iterm] $iterm
     }
@@ -109,15 +192,18 @@ foreach net [$block getNets] {
   if {"upper" ni $sides || "lower" ni $sides} {
     continue
   }
-  set left [expr {max(min($driver_x, $face_x - $spread), $face_x - $reach)}]
-  set x [expr {round($left + ($face_x - $left) * fmod($split * 0.618034, 1.0))}]
-  set y_offset [expr {round($half_height * (0.3 + 1.5 * fmod($split * 0.381966, 1.0)))}]
   foreach side {upper lower} {
-    if {$side eq $driver_side || [llength [dict get $loads $side]] == 0} {
+    set iterms [dict get $loads $side]
+    if {$side eq $driver_side || [llength $iterms] == 0} {
       continue
     }
-    set y [expr {$side eq "upper" ? $spine_middle + $y_offset : $spine_middle - $y_offset}]
-    set pins [lmap iterm [dict get $loads $side] {
+    set x 0
+    foreach iterm $iterms {
+      incr x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    }
+    set x [nearest_gap [expr {$x / [llength $iterms]}] $gaps]
+    set y [expr {$side eq "upper" ? $spine_middle + 3 * $half_height / 2 : $spine_middle - 3 * $half_height / 2}]
+    set pins [lmap iterm $iterms {
       sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }]
     insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
@@ -135,9 +221,14 @@ utl::info FLW 421 "$split nets split into one net above and one below the notch"
 # alone, so the scan enable of every flop and clock gate would keep its port
 # buffer as the only driver. The case is lifted while the net is buffered.
 
+# The partitions' views leave the top's nets into fill and hint pins with
+# well over 100 ps of slack, so setup repair never shortens them, though the
+# top's part of those budgets is 205 and 275 ps. A slew limit of half the
+# library's and a repeater every 150 um keep them near the estimates that
+# set the budgets, 0.6 ps/um on M4 to M6 (specification, section 13.2).
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 50 -max_wire_length 150
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup only, at the slow corner that binds it. Hold is repaired once the
@@ -155,8 +246,8 @@ optimize_mirroring
 check_placement -verbose
 check_macros
 
-# check_placement has held every cell off the hard blockages; the gap at
-# the clock pin is counted.
+# check_placement has held every cell off the hard blockages, so this counts
+# the cells in the gaps beside the notch.
 utl::info FLW 422 "[count_beside_notch] cells east of the notch's face"
 
 global_connect
@@ -171,6 +262,8 @@ check_constraints
 report_wns -max
 report_tns -max
 report_cluster_slack
+report_partition_budgets
+report_request_ready $build_dir/4_place.request_ready.rpt
 report_worst_paths slow 10 $build_dir/4_place.paths.json
 report_checks -scenes slow -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $build_dir/4_place.paths.rpt

@@ -133,3 +133,63 @@ proc draw_picture {odb png {layers {}}} {
   exec env QT_QPA_PLATFORM=offscreen PICTURE_ODB=$odb PICTURE_PNG=$png PICTURE_LAYERS=$layers \
     openroad -gui -no_splash -exit $script >@ stdout 2>@ stderr
 }
+
+# The top's part of each partition input budget at SS: the latest arrival
+# at the partition's pins, counted from the mean clock arrival at the top's
+# registers. The parts are the partition's input delays less the 25 ps of
+# skew between the levels (constraints/csu_partition_func.sdc).
+set ::partition_input_parts {
+  fill {{fill_* spill_grant} 205}
+  hint {{hint_*}             275}
+}
+
+proc report_partition_budgets {} {
+  sta::worst_slack -max
+  set mean [mean_clock_arrival core_clk slow]
+  puts [format "%-14s %-5s %5s %9s %9s %9s  %s" partition group pins "part" budget over "worst pin"]
+  foreach inst [lsort [partition_instances]] {
+    dict for {group entry} $::partition_input_parts {
+      lassign $entry patterns budget
+      set worst ""
+      set worst_pin ""
+      set count 0
+      foreach pattern $patterns {
+        foreach pin [get_pins -quiet $inst/$pattern] {
+          foreach property {arrival_max_rise arrival_max_fall} {
+            set arrival [get_property $pin $property]
+            if {$arrival eq "" || $arrival eq "INF" || abs($arrival) > 1e20} {
+              continue
+            }
+            if {$worst eq "" || $arrival > $worst} {
+              set worst $arrival
+              set worst_pin [get_full_name $pin]
+            }
+          }
+          incr count
+        }
+      }
+      if {$worst eq ""} {
+        continue
+      }
+      set part [expr {$worst - $mean}]
+      puts [format "%-14s %-5s %5d %9.1f %9.1f %9.1f  %s" $inst $group $count $part $budget \
+        [expr {$part - $budget}] $worst_pin]
+    }
+  }
+}
+
+# The worst path from cluster_request_ready, which has only the 481 ps left
+# by its 600 ps input budget (design review, R12), in full to a file and as
+# one line here.
+proc report_request_ready {rpt} {
+  set ready [get_ports cluster_request_ready]
+  report_checks -scenes slow -from $ready -path_delay max -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $rpt
+  set path [lindex [find_timing_paths -from $ready -path_delay max -sort_by_slack] 0]
+  if {$path eq ""} {
+    puts "cluster_request_ready: no path"
+    return
+  }
+  puts [format "cluster_request_ready -> %s  slack %.1f ps" \
+    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
