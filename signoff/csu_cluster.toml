@@ -94,8 +94,9 @@ reason = "bits 28 to 24 of a hint are reserved and ignored"
 # ============================================================================
 # Power and IR drop
 # ============================================================================
-# Bumps on a 50 um pitch for each rail, VSS offset by half a pitch in both
-# axes, each fed at the M9 straps of its net under its 16 um pad. These are
+# Bumps in rows 50 um apart, symmetric about the die's middle, with the
+# rails alternating every 25 um along a row and swapping order from row to
+# row, each fed at the M9 straps of its net under its 16 um pad. These are
 # the points that flow/csu_cluster/pdn.tcl writes to
 # build/csu_cluster/3_pdn_sources.toml, and make signoff fails if they
 # differ. Power and drop are taken at the typical corner (0.7 V), against
@@ -103,149 +104,184 @@ reason = "bits 28 to 24 of a hint are reserved and ignored"
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 18.900, 25.000],
-  ["M9", 29.700, 25.000],
-  ["M9", 72.900, 25.000],
-  ["M9", 126.900, 25.000],
-  ["M9", 170.100, 25.000],
-  ["M9", 180.900, 25.000],
-  ["M9", 224.100, 25.000],
-  ["M9", 278.100, 25.000],
-  ["M9", 321.300, 25.000],
-  ["M9", 332.100, 25.000],
-  ["M9", 375.300, 25.000],
-  ["M9", 418.500, 25.000],
-  ["M9", 429.300, 25.000],
-  ["M9", 472.500, 25.000],
-  ["M9", 526.500, 25.000],
-  ["M9", 18.900, 75.000],
-  ["M9", 29.700, 75.000],
-  ["M9", 72.900, 75.000],
-  ["M9", 126.900, 75.000],
-  ["M9", 170.100, 75.000],
-  ["M9", 180.900, 75.000],
-  ["M9", 224.100, 75.000],
-  ["M9", 278.100, 75.000],
-  ["M9", 321.300, 75.000],
-  ["M9", 332.100, 75.000],
-  ["M9", 375.300, 75.000],
-  ["M9", 418.500, 75.000],
-  ["M9", 429.300, 75.000],
-  ["M9", 472.500, 75.000],
-  ["M9", 526.500, 75.000],
-  ["M9", 18.900, 125.000],
-  ["M9", 29.700, 125.000],
-  ["M9", 72.900, 125.000],
-  ["M9", 126.900, 125.000],
-  ["M9", 170.100, 125.000],
-  ["M9", 180.900, 125.000],
-  ["M9", 224.100, 125.000],
-  ["M9", 278.100, 125.000],
-  ["M9", 321.300, 125.000],
-  ["M9", 332.100, 125.000],
-  ["M9", 375.300, 125.000],
-  ["M9", 18.900, 175.000],
-  ["M9", 29.700, 175.000],
-  ["M9", 72.900, 175.000],
-  ["M9", 126.900, 175.000],
-  ["M9", 170.100, 175.000],
-  ["M9", 180.900, 175.000],
-  ["M9", 224.100, 175.000],
-  ["M9", 278.100, 175.000],
-  ["M9", 321.300, 175.000],
-  ["M9", 332.100, 175.000],
-  ["M9", 375.300, 175.000],
-  ["M9", 418.500, 175.000],
-  ["M9", 429.300, 175.000],
-  ["M9", 472.500, 175.000],
-  ["M9", 526.500, 175.000],
-  ["M9", 18.900, 225.000],
-  ["M9", 29.700, 225.000],
-  ["M9", 72.900, 225.000],
-  ["M9", 126.900, 225.000],
-  ["M9", 170.100, 225.000],
-  ["M9", 180.900, 225.000],
-  ["M9", 224.100, 225.000],
-  ["M9", 278.100, 225.000],
-  ["M9", 321.300, 225.000],
-  ["M9", 332.100, 225.000],
-  ["M9", 375.300, 225.000],
-  ["M9", 418.500, 225.000],
-  ["M9", 429.300, 225.000],
-  ["M9", 472.500, 225.000],
-  ["M9", 526.500, 225.000],
+  ["M9", 18.900, 12.970],
+  ["M9", 62.100, 12.970],
+  ["M9", 72.900, 12.970],
+  ["M9", 116.100, 12.970],
+  ["M9", 170.100, 12.970],
+  ["M9", 213.300, 12.970],
+  ["M9", 224.100, 12.970],
+  ["M9", 267.300, 12.970],
+  ["M9", 321.300, 12.970],
+  ["M9", 364.500, 12.970],
+  ["M9", 375.300, 12.970],
+  ["M9", 418.500, 12.970],
+  ["M9", 461.700, 12.970],
+  ["M9", 472.500, 12.970],
+  ["M9", 515.700, 12.970],
+  ["M9", 40.500, 62.970],
+  ["M9", 94.500, 62.970],
+  ["M9", 137.700, 62.970],
+  ["M9", 148.500, 62.970],
+  ["M9", 191.700, 62.970],
+  ["M9", 245.700, 62.970],
+  ["M9", 288.900, 62.970],
+  ["M9", 299.700, 62.970],
+  ["M9", 342.900, 62.970],
+  ["M9", 396.900, 62.970],
+  ["M9", 440.100, 62.970],
+  ["M9", 494.100, 62.970],
+  ["M9", 537.300, 62.970],
+  ["M9", 548.100, 62.970],
+  ["M9", 18.900, 112.970],
+  ["M9", 62.100, 112.970],
+  ["M9", 72.900, 112.970],
+  ["M9", 116.100, 112.970],
+  ["M9", 170.100, 112.970],
+  ["M9", 213.300, 112.970],
+  ["M9", 224.100, 112.970],
+  ["M9", 267.300, 112.970],
+  ["M9", 321.300, 112.970],
+  ["M9", 364.500, 112.970],
+  ["M9", 375.300, 112.970],
+  ["M9", 418.500, 112.970],
+  ["M9", 461.700, 112.970],
+  ["M9", 472.500, 112.970],
+  ["M9", 515.700, 112.970],
+  ["M9", 40.500, 162.970],
+  ["M9", 94.500, 162.970],
+  ["M9", 137.700, 162.970],
+  ["M9", 148.500, 162.970],
+  ["M9", 191.700, 162.970],
+  ["M9", 245.700, 162.970],
+  ["M9", 288.900, 162.970],
+  ["M9", 299.700, 162.970],
+  ["M9", 342.900, 162.970],
+  ["M9", 396.900, 162.970],
+  ["M9", 440.100, 162.970],
+  ["M9", 494.100, 162.970],
+  ["M9", 537.300, 162.970],
+  ["M9", 548.100, 162.970],
+  ["M9", 18.900, 212.970],
+  ["M9", 62.100, 212.970],
+  ["M9", 72.900, 212.970],
+  ["M9", 116.100, 212.970],
+  ["M9", 170.100, 212.970],
+  ["M9", 213.300, 212.970],
+  ["M9", 224.100, 212.970],
+  ["M9", 267.300, 212.970],
+  ["M9", 321.300, 212.970],
+  ["M9", 364.500, 212.970],
+  ["M9", 375.300, 212.970],
+  ["M9", 418.500, 212.970],
+  ["M9", 461.700, 212.970],
+  ["M9", 472.500, 212.970],
+  ["M9", 515.700, 212.970],
+  ["M9", 40.500, 262.970],
+  ["M9", 94.500, 262.970],
+  ["M9", 137.700, 262.970],
+  ["M9", 148.500, 262.970],
+  ["M9", 191.700, 262.970],
+  ["M9", 245.700, 262.970],
+  ["M9", 288.900, 262.970],
+  ["M9", 299.700, 262.970],
+  ["M9", 342.900, 262.970],
+  ["M9", 396.900, 262.970],
+  ["M9", 440.100, 262.970],
+  ["M9", 494.100, 262.970],
+  ["M9", 537.300, 262.970],
+  ["M9", 548.100, 262.970],
 ]
 sources.VSS = [
-  ["M9", 45.900, 50.000],
-  ["M9", 56.700, 50.000],
-  ["M9", 99.900, 50.000],
-  ["M9", 143.100, 50.000],
-  ["M9", 153.900, 50.000],
-  ["M9", 197.100, 50.000],
-  ["M9", 251.100, 50.000],
-  ["M9", 294.300, 50.000],
-  ["M9", 305.100, 50.000],
-  ["M9", 348.300, 50.000],
-  ["M9", 402.300, 50.000],
-  ["M9", 445.500, 50.000],
-  ["M9", 456.300, 50.000],
-  ["M9", 499.500, 50.000],
-  ["M9", 553.500, 50.000],
-  ["M9", 45.900, 100.000],
-  ["M9", 56.700, 100.000],
-  ["M9", 99.900, 100.000],
-  ["M9", 143.100, 100.000],
-  ["M9", 153.900, 100.000],
-  ["M9", 197.100, 100.000],
-  ["M9", 251.100, 100.000],
-  ["M9", 294.300, 100.000],
-  ["M9", 305.100, 100.000],
-  ["M9", 348.300, 100.000],
-  ["M9", 402.300, 100.000],
-  ["M9", 445.500, 100.000],
-  ["M9", 456.300, 100.000],
-  ["M9", 499.500, 100.000],
-  ["M9", 553.500, 100.000],
-  ["M9", 45.900, 150.000],
-  ["M9", 56.700, 150.000],
-  ["M9", 99.900, 150.000],
-  ["M9", 143.100, 150.000],
-  ["M9", 153.900, 150.000],
-  ["M9", 197.100, 150.000],
-  ["M9", 251.100, 150.000],
-  ["M9", 294.300, 150.000],
-  ["M9", 305.100, 150.000],
-  ["M9", 348.300, 150.000],
-  ["M9", 402.300, 150.000],
-  ["M9", 45.900, 200.000],
-  ["M9", 56.700, 200.000],
-  ["M9", 99.900, 200.000],
-  ["M9", 143.100, 200.000],
-  ["M9", 153.900, 200.000],
-  ["M9", 197.100, 200.000],
-  ["M9", 251.100, 200.000],
-  ["M9", 294.300, 200.000],
-  ["M9", 305.100, 200.000],
-  ["M9", 348.300, 200.000],
-  ["M9", 402.300, 200.000],
-  ["M9", 445.500, 200.000],
-  ["M9", 456.300, 200.000],
-  ["M9", 499.500, 200.000],
-  ["M9", 553.500, 200.000],
-  ["M9", 45.900, 250.000],
-  ["M9", 56.700, 250.000],
-  ["M9", 99.900, 250.000],
-  ["M9", 143.100, 250.000],
-  ["M9", 153.900, 250.000],
-  ["M9", 197.100, 250.000],
-  ["M9", 251.100, 250.000],
-  ["M9", 294.300, 250.000],
-  ["M9", 305.100, 250.000],
-  ["M9", 348.300, 250.000],
-  ["M9", 402.300, 250.000],
-  ["M9", 445.500, 250.000],
-  ["M9", 456.300, 250.000],
-  ["M9", 499.500, 250.000],
-  ["M9", 553.500, 250.000],
+  ["M9", 45.900, 12.970],
+  ["M9", 89.100, 12.970],
+  ["M9", 99.900, 12.970],
+  ["M9", 143.100, 12.970],
+  ["M9", 186.300, 12.970],
+  ["M9", 197.100, 12.970],
+  ["M9", 240.300, 12.970],
+  ["M9", 294.300, 12.970],
+  ["M9", 337.500, 12.970],
+  ["M9", 348.300, 12.970],
+  ["M9", 391.500, 12.970],
+  ["M9", 445.500, 12.970],
+  ["M9", 488.700, 12.970],
+  ["M9", 499.500, 12.970],
+  ["M9", 542.700, 12.970],
+  ["M9", 13.500, 62.970],
+  ["M9", 24.300, 62.970],
+  ["M9", 67.500, 62.970],
+  ["M9", 121.500, 62.970],
+  ["M9", 164.700, 62.970],
+  ["M9", 175.500, 62.970],
+  ["M9", 218.700, 62.970],
+  ["M9", 261.900, 62.970],
+  ["M9", 272.700, 62.970],
+  ["M9", 315.900, 62.970],
+  ["M9", 369.900, 62.970],
+  ["M9", 413.100, 62.970],
+  ["M9", 423.900, 62.970],
+  ["M9", 467.100, 62.970],
+  ["M9", 521.100, 62.970],
+  ["M9", 45.900, 112.970],
+  ["M9", 89.100, 112.970],
+  ["M9", 99.900, 112.970],
+  ["M9", 143.100, 112.970],
+  ["M9", 186.300, 112.970],
+  ["M9", 197.100, 112.970],
+  ["M9", 240.300, 112.970],
+  ["M9", 294.300, 112.970],
+  ["M9", 337.500, 112.970],
+  ["M9", 348.300, 112.970],
+  ["M9", 391.500, 112.970],
+  ["M9", 445.500, 112.970],
+  ["M9", 488.700, 112.970],
+  ["M9", 499.500, 112.970],
+  ["M9", 542.700, 112.970],
+  ["M9", 13.500, 162.970],
+  ["M9", 24.300, 162.970],
+  ["M9", 67.500, 162.970],
+  ["M9", 121.500, 162.970],
+  ["M9", 164.700, 162.970],
+  ["M9", 175.500, 162.970],
+  ["M9", 218.700, 162.970],
+  ["M9", 261.900, 162.970],
+  ["M9", 272.700, 162.970],
+  ["M9", 315.900, 162.970],
+  ["M9", 369.900, 162.970],
+  ["M9", 413.100, 162.970],
+  ["M9", 423.900, 162.970],
+  ["M9", 467.100, 162.970],
+  ["M9", 521.100, 162.970],
+  ["M9", 45.900, 212.970],
+  ["M9", 89.100, 212.970],
+  ["M9", 99.900, 212.970],
+  ["M9", 143.100, 212.970],
+  ["M9", 186.300, 212.970],
+  ["M9", 197.100, 212.970],
+  ["M9", 240.300, 212.970],
+  ["M9", 294.300, 212.970],
+  ["M9", 337.500, 212.970],
+  ["M9", 348.300, 212.970],
+  ["M9", 391.500, 212.970],
+  ["M9", 445.500, 212.970],
+  ["M9", 488.700, 212.970],
+  ["M9", 499.500, 212.970],
+  ["M9", 542.700, 212.970],
+  ["M9", 13.500, 262.970],
+  ["M9", 24.300, 262.970],
+  ["M9", 67.500, 262.970],
+  ["M9", 121.500, 262.970],
+  ["M9", 164.700, 262.970],
+  ["M9", 175.500, 262.970],
+  ["M9", 218.700, 262.970],
+  ["M9", 261.900, 262.970],
+  ["M9", 272.700, 262.970],
+  ["M9", 315.900, 262.970],
+  ["M9", 369.900, 262.970],
+  ["M9", 413.100, 262.970],
+  ["M9", 423.900, 262.970],
+  ["M9", 467.100, 262.970],
+  ["M9", 521.100, 262.970],
 ]
 

@@ -61,10 +61,16 @@ write_db $build_dir/3_pdn.odb
 # ============================================================================
 # Supply points
 # ============================================================================
-# Until the chip's bump map is fixed, each rail has bumps on a 50 um square
-# pitch, VSS offset from VDD by half a pitch in both axes. A bump counts only
-# with its 16 um pad wholly on the die and clear of the notch, and it feeds
-# every M9 strap of its net under the pad, at the pad's centre line.
+# Until the chip's bump map is fixed, bumps stand in rows 50 um apart, placed
+# symmetrically about the die's middle so that both SRAM bands, at the outer
+# edges, have a row of each rail over them. Along a row the rails alternate
+# every 25 um, and the order swaps from row to row, so each rail has a 50 um
+# pitch in both axes and a bump within 25 um of either end of the die. With
+# bumps on the square lattices of the shorter die, the static estimate gave
+# 2.5% on both rails against the top's 1.6% share, worst at the corners. A
+# bump counts only with its 16 um pad wholly on the die and clear of the
+# notch, and it feeds every M9 strap of its net under the pad, at the pad's
+# centre line.
 
 set die [$block getDieArea]
 set notch {}
@@ -81,9 +87,23 @@ set notch_top [tcl::mathfunc::max [lindex $notch 0 1] [lindex $notch 1 1]]
 
 set bump_pitch [ord::microns_to_dbu 50.0]
 set pad        [ord::microns_to_dbu 16.0]
+set middle_x   [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_y   [expr {([$die yMin] + [$die yMax]) / 2}]
+
+# Positions from the middle outwards that keep a whole pad on the die
+proc bump_positions {first low high pitch pad} {
+  set start [expr {$first - int(floor(double($first - $low - $pad / 2) / $pitch)) * $pitch}]
+  set positions {}
+  for {set value $start} {$value + $pad / 2 <= $high} {incr value $pitch} {
+    lappend positions $value
+  }
+  return $positions
+}
+
+set rows [bump_positions [expr {$middle_y + $bump_pitch / 2}] [$die yMin] [$die yMax] $bump_pitch $pad]
 set sources [open $build_dir/3_pdn_sources.toml w]
 puts $sources "# Supply points of csu_cluster, written by flow/csu_cluster/pdn.tcl"
-foreach {net offset} [list VDD [expr {$bump_pitch / 2}] VSS $bump_pitch] {
+foreach net {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -93,8 +113,11 @@ foreach {net offset} [list VDD [expr {$bump_pitch / 2}] VSS $bump_pitch] {
     }
   }
   set points {}
-  for {set x $offset} {$x + $pad / 2 <= [$die xMax]} {incr x $bump_pitch} {
-    for {set y $offset} {$y + $pad / 2 <= [$die yMax]} {incr y $bump_pitch} {
+  set bumps 0
+  foreach y $rows {
+    set row [lsearch $rows $y]
+    set shift [expr {($net eq "VDD") == ($row % 2 == 0) ? -$bump_pitch / 4 : $bump_pitch / 4}]
+    foreach x [bump_positions [expr {$middle_x + $shift}] [$die xMin] [$die xMax] $bump_pitch $pad] {
       set left [expr {$x - $pad / 2}]
       set right [expr {$x + $pad / 2}]
       set bottom [expr {$y - $pad / 2}]
@@ -102,6 +125,7 @@ foreach {net offset} [list VDD [expr {$bump_pitch / 2}] VSS $bump_pitch] {
       if {$right > $notch_x && $top > $notch_y && $bottom < $notch_top} {
         continue
       }
+      incr bumps
       foreach strap $straps {
         lassign $strap centre strap_left strap_right strap_bottom strap_top
         if {$strap_left >= $left && $strap_right <= $right && $strap_bottom <= $y && $strap_top >= $y} {
@@ -117,6 +141,6 @@ foreach {net offset} [list VDD [expr {$bump_pitch / 2}] VSS $bump_pitch] {
     lappend entries [format {["M9", %.3f, %.3f]} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
   puts $sources "sources.$net = \[\n  [join $entries ",\n  "],\n\]"
-  puts "pdn: $net fed at [llength $points] points"
+  puts "pdn: $net fed by $bumps bumps at [llength $points] points"
 }
 close $sources
