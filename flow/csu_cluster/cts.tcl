@@ -229,9 +229,7 @@ report_corner_slack "tree"
 # ============================================================================
 # The hold margin covers the change from estimated to extracted parasitics.
 set hold_margin [setting HOLD_MARGIN 15]
-# Electrical limits as in placement, so the nets into the partitions' fill
-# and hint pins keep their repeaters.
-repair_design -slew_margin 50 -max_wire_length 150
+repair_design
 repair_timing -setup -verbose
 repair_hold $hold_margin
 repair_timing -setup -verbose

@@ -221,14 +221,9 @@ utl::info FLW 421 "$split nets split into one net above and one below the notch"
 # alone, so the scan enable of every flop and clock gate would keep its port
 # buffer as the only driver. The case is lifted while the net is buffered.
 
-# The partitions' views leave the top's nets into fill and hint pins with
-# well over 100 ps of slack, so setup repair never shortens them, though the
-# top's part of those budgets is 205 and 275 ps. A slew limit of half the
-# library's and a repeater every 150 um keep them near the estimates that
-# set the budgets, 0.6 ps/um on M4 to M6 (specification, section 13.2).
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 50 -max_wire_length 150
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup only, at the slow corner that binds it. Hold is repaired once the
