@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] .. common backend.tcl]
+source [file join [file dirname [info script]] notch.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 source [setting TECH_SETUP build/tech/asap7.tcl]
 set build_dir [setting BUILD_DIR build/csu_cluster]
 set views [setting PARTITION_VIEWS build/csu_partition/views]
@@ -21,7 +23,9 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_flow_rc
 set_dont_use [lsearch -all -inline -not -regexp $::dont_use_cells {^(SDF|ICG)}]
-pad_cells
+
+# No padding here: with every other cell held, a padded legalization left an
+# ECO buffer overlapping its neighbour on the partition (partition 09).
 
 set spef [setting ROUTE_SPEF $build_dir/6_2_route.spef]
 read_spef -corner slow $spef
@@ -29,13 +33,15 @@ read_spef -corner fast $spef
 report_corner_slack "routed"
 
 set block [ord::get_db_block]
+notch_geometry
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
 # ============================================================================
 # Repair
 # ============================================================================
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   utl::info FLW 540 [format "nothing to repair: worst setup %.1f ps, worst hold %.1f ps" \
     $setup $hold]
 } else {
@@ -45,21 +51,31 @@ if {$setup >= 0 && $hold >= 0} {
   }
 
   global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -verbose
   repair_hold [setting HOLD_MARGIN 5]
 
-  # Unchanged cells are held in place while the new ones are legalized.
+  # Cells that kept their master and place are held while the new and
+  # resized ones are legalized. A resized cell held where it stood overlapped
+  # its neighbour on the partition (partition 09), so it is free to move.
   set held {}
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
   }
-  detailed_placement
+  clear_notch_sides
+  detailed_placement -max_displacement {150 60}
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+
+  # An overlap left here would only show after routing.
+  check_placement -verbose
 
   # Wires of every net on a new, resized or moved cell are routed again.
   set touched {}
@@ -85,7 +101,30 @@ if {$setup >= 0 && $hold >= 0} {
   utl::info FLW 541 "[dict size $touched] nets routed again"
 
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/6_3_eco.drc.rpt -verbose 1
+
+  # The router can stop on a pin without an access point (DRT-1231) on a net
+  # that the ECO did not touch. That net's wires go too, and it runs again.
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build_dir/6_3_eco.drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {[llength $pins] == 0 || $attempt == 4} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 542 "[$net getName] routed again for $pin"
+    }
+  }
   global_connect
   check_placement -verbose
 }

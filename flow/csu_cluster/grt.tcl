@@ -55,10 +55,12 @@ report_corner_slack "routed"
 # Repair
 # ============================================================================
 # Each round reroutes the nets that repair and legalization touched, which
-# moves hold at FF by a few ps, so a round that ends short is repeated.
+# moves hold at FF by a few ps, so a round that ends short is repeated once.
+# A third round's incremental route stopped on an edge usage of 65,535
+# (GRT-0229, cluster 10), so there are two rounds at most.
 set hold_margin [setting HOLD_MARGIN 10]
 set setup_floor [setting SETUP_FLOOR -30]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -verbose
@@ -90,6 +92,8 @@ report_cluster_slack
 report_clock_arrivals core_clk
 report_clock_arrivals apb_pclk
 report_check_types -max_slew -max_capacitance -max_fanout
+report_partition_budgets
+report_request_ready $build_dir/6_1_grt.request_ready.rpt
 report_worst_paths slow 10 $build_dir/6_1_grt.paths.json
 report_wire_length -global_route -summary
 report_design_area

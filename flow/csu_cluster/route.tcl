@@ -7,7 +7,10 @@ source [file join [file dirname [info script]] reports.tcl]
 source [setting TECH_SETUP build/tech/asap7.tcl]
 set build_dir [setting BUILD_DIR build/csu_cluster]
 set views [setting PARTITION_VIEWS build/csu_partition/views]
-set_thread_count [setting NUM_CORES 4]
+
+# Detailed routing takes four threads whatever make passes, so that its
+# run time and memory compare from run to run on the shared machine.
+set_thread_count 4
 
 # ============================================================================
 # Design and constraints
