@@ -206,54 +206,22 @@ tapcell -distance 25 -tapcell_master $::tapcell -endcap_master $::tapcell \
 # No wire crosses the notch, so logic that serves both partitions of the
 # east column must stand west of it, and the two halves of the spine beside
 # it are left to the east partitions' wires. Hard blockages keep every cell
-# out of them, repair buffers too, except for gaps at the partition's clock
-# pin and at the pin groups that the notch splits (hint and fill), where the
-# buffer of each split net stands beside the pins it drives. The gaps are
-# soft blockages, so the placer leaves them to those buffers.
-set gap [ord::microns_to_dbu 2.0]
-set origin [[[lindex $partitions 0] getBBox] xMin]
-set spans {}
-foreach group {{core_clk} {hint_* config_* core_rst_n} {fill_*}} {
-  set least ""
-  set most ""
-  foreach iterm [[lindex $partitions 0] getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {![tcl::mathfunc::max 0 {*}[lmap pattern $group {string match $pattern $name}]]} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set least [expr {$least eq "" ? [$box xMin] : min($least, [$box xMin])}]
-    set most [expr {$most eq "" ? [$box xMax] : max($most, [$box xMax])}]
-  }
-  lappend spans [list [expr {$notch_x + $least - $origin - $gap}] [expr {$notch_x + $most - $origin + $gap}]]
-}
-set gaps {}
-foreach span [lsort -integer -index 0 $spans] {
-  lassign [lindex $gaps end] left right
-  if {[llength $gaps] > 0 && [lindex $span 0] <= $right} {
-    lset gaps end 1 [expr {max($right, [lindex $span 1])}]
-  } else {
-    lappend gaps $span
-  }
-}
+# out of them, repair buffers too, except for a gap at the partition's
+# clock pin that takes the leaf buffer of the partitions' own tree. The gap
+# is a soft blockage, so the placer leaves it to that buffer.
 set clock_pin [[lindex $partitions 0] findITerm core_clk]
-set clock_x [expr {$notch_x + [[$clock_pin getBBox] xMin] - $origin}]
-
+set clock_offset [expr {[[$clock_pin getBBox] xMin] - [[[lindex $partitions 0] getBBox] xMin]}]
+set clock_x [expr {$notch_x + $clock_offset}]
+set gap [ord::microns_to_dbu 2.0]
 set keepouts {}
 foreach {bottom top} [list $spine_y $notch_y $notch_top $upper_y] {
-  set left $notch_x
-  foreach span $gaps {
-    lassign $span gap_left gap_right
-    create_blockage -region [lmap value [list $left $bottom $gap_left $top] {ord::dbu_to_microns $value}]
-    lappend keepouts [list $left $bottom $gap_left $top]
-    create_blockage -soft -region [lmap value [list $gap_left $bottom $gap_right $top] {ord::dbu_to_microns $value}]
-    set left $gap_right
+  foreach {left right} [list $notch_x [expr {$clock_x - $gap}] [expr {$clock_x + $gap}] $die_width] {
+    create_blockage -region [lmap value [list $left $bottom $right $top] {ord::dbu_to_microns $value}]
+    lappend keepouts [list $left $bottom $right $top]
   }
-  create_blockage -region [lmap value [list $left $bottom $die_width $top] {ord::dbu_to_microns $value}]
-  lappend keepouts [list $left $bottom $die_width $top]
+  create_blockage -soft -region [lmap value [list [expr {$clock_x - $gap}] $bottom [expr {$clock_x + $gap}] $top] \
+    {ord::dbu_to_microns $value}]
 }
-puts "floorplan: gaps beside the notch at x [join [lmap span $gaps {format {%.3f to %.3f} \
-  [ord::dbu_to_microns [lindex $span 0]] [ord::dbu_to_microns [lindex $span 1]]}] {, }] um"
 
 # The strip along the east edge beside partitions 3 and 7 holds no port, and
 # the placer put column 3's spill merge there, 135 um from its register.
@@ -280,38 +248,34 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every inner row of each gap gets a tap of its own at the gap's middle,
-# because the nearest ones are west of the notch's face. The rows on the
-# partitions' edges have no rail to join.
+# Every inner row of the clock pin's gap gets a tap of its own, because the
+# nearest ones are west of the notch's face. The rows on the partitions'
+# edges have no rail to join.
 set tap_master [[ord::get_db] findMaster $::tapcell]
 set site_width [$site_master getWidth]
-set added 0
-foreach span $gaps {
-  lassign $span gap_left gap_right
-  set middle [expr {$clock_x > $gap_left && $clock_x < $gap_right ? $clock_x : ($gap_left + $gap_right) / 2}]
-  set kept {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP CORE}
-        && [$box xMax] > $gap_left && [$box xMin] < $gap_right} {
-      lappend kept [$box yMin]
-    }
-  }
-  foreach segment [$block getRows] {
-    set box [$segment getBBox]
-    if {[$box xMax] < $middle || [$box yMax] > $upper_y - $row || [$box yMin] < $spine_y + $row
-        || ([$box yMin] >= $notch_y && [$box yMax] <= $notch_top) || [$box yMin] in $kept} {
-      continue
-    }
-    set x [expr {[$box xMin] + ($middle - [$box xMin]) / $site_width * $site_width}]
-    set tap [odb::dbInst_create $block $tap_master TAP_NOTCH_GAP_$added]
-    $tap setOrient [$segment getOrient]
-    $tap setLocation $x [$box yMin]
-    $tap setPlacementStatus FIRM
-    incr added
+set kept {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP CORE}
+      && [$box xMax] > $clock_x - $gap && [$box xMin] < $clock_x + $gap} {
+    lappend kept [$box yMin]
   }
 }
-puts "floorplan: $removed taps and end caps removed beside the notch, $added added in the gaps"
+set added 0
+foreach segment [$block getRows] {
+  set box [$segment getBBox]
+  if {[$box xMax] < $clock_x || [$box yMax] > $upper_y - $row || [$box yMin] < $spine_y + $row
+      || ([$box yMin] >= $notch_y && [$box yMax] <= $notch_top) || [$box yMin] in $kept} {
+    continue
+  }
+  set x [expr {[$box xMin] + ($clock_x - [$box xMin]) / $site_width * $site_width}]
+  set tap [odb::dbInst_create $block $tap_master TAP_NOTCH_GAP_$added]
+  $tap setOrient [$segment getOrient]
+  $tap setLocation $x [$box yMin]
+  $tap setPlacementStatus FIRM
+  incr added
+}
+puts "floorplan: $removed taps and end caps removed beside the notch, $added added in the clock gap"
 
 # ============================================================================
 # Ports

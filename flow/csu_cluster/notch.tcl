@@ -53,7 +53,7 @@ proc clear_notch_sides {} {
 }
 
 # Cells east of the notch's face, the partitions' clock leaf buffers
-# excepted. Only the gaps in the half-spines can hold any.
+# excepted. Only the gap at the clock pin can hold any.
 proc count_beside_notch {} {
   set beside 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -67,30 +67,4 @@ proc count_beside_notch {} {
     }
   }
   return $beside
-}
-
-# The soft gaps in the half-spines beside the notch, as x spans.
-proc notch_gaps {} {
-  set gaps {}
-  foreach blockage [[ord::get_db_block] getBlockages] {
-    set box [$blockage getBBox]
-    if {[$blockage isSoft] && [$box xMin] >= $::notch_x} {
-      lappend gaps [list [$box xMin] [$box xMax]]
-    }
-  }
-  return [lsort -unique $gaps]
-}
-
-# An x inside the gap nearest to it, 1 um clear of the gap's edges.
-proc nearest_gap {x gaps} {
-  set margin [ord::microns_to_dbu 1.0]
-  set best ""
-  foreach span $gaps {
-    lassign $span left right
-    set inside [expr {min(max($x, $left + $margin), $right - $margin)}]
-    if {$best eq "" || abs($inside - $x) < abs($best - $x)} {
-      set best $inside
-    }
-  }
-  return $best
 }

@@ -159,11 +159,9 @@ utl::info FLW 424 "$centred hint registers moved to the middle of their loads, [
 # A net with loads both above and below the notch, such as a column 3 fill
 # bit or a hint tag bit for partitions 3 and 7, gets its Steiner trunk on
 # the spine's centreline, straight through the notch. Each side's loads get
-# a buffer of their own beside the pins it drives, in that side's gap of
-# the half-spine beside the notch, so the top's part of the partitions'
-# input budgets runs on one wire from the driver and one short stub.
-set gaps [notch_gaps]
-
+# a buffer of their own in that side's half of the spine, placed between
+# the driver and the notch's west face and spread over at least 40 um of x
+# so the pairs do not crowd the face.
 proc notch_side {iterm} {
   set box [$iterm getBBox]
   if {([$box xMin] + [$box xMax]) / 2 < $::notch_x} {
@@ -174,16 +172,20 @@ proc notch_side {iterm} {
 
 clear_notch_sides
 
-set split 0
+set reach    [ord::microns_to_dbu 150.0]
+set spread   [ord::microns_to_dbu 40.0]
+set split    0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
     continue
   }
   set driver_side west
+  set driver_x $face_x
   set loads [dict create west {} upper {} lower {}]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver_side [notch_side $iterm]
+      set driver_x [[$iterm getBBox] xMin]
     } else {
       dict lappend loads [notch_side $iterm] $iterm
     }
@@ -192,18 +194,15 @@ foreach net [$block getNets] {
   if {"upper" ni $sides || "lower" ni $sides} {
     continue
   }
+  set left [expr {max(min($driver_x, $face_x - $spread), $face_x - $reach)}]
+  set x [expr {round($left + ($face_x - $left) * fmod($split * 0.618034, 1.0))}]
+  set y_offset [expr {round($half_height * (0.3 + 1.5 * fmod($split * 0.381966, 1.0)))}]
   foreach side {upper lower} {
-    set iterms [dict get $loads $side]
-    if {$side eq $driver_side || [llength $iterms] == 0} {
+    if {$side eq $driver_side || [llength [dict get $loads $side]] == 0} {
       continue
     }
-    set x 0
-    foreach iterm $iterms {
-      incr x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
-    }
-    set x [nearest_gap [expr {$x / [llength $iterms]}] $gaps]
-    set y [expr {$side eq "upper" ? $spine_middle + 3 * $half_height / 2 : $spine_middle - 3 * $half_height / 2}]
-    set pins [lmap iterm $iterms {
+    set y [expr {$side eq "upper" ? $spine_middle + $y_offset : $spine_middle - $y_offset}]
+    set pins [lmap iterm [dict get $loads $side] {
       sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }]
     insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
@@ -241,8 +240,8 @@ optimize_mirroring
 check_placement -verbose
 check_macros
 
-# check_placement has held every cell off the hard blockages, so this counts
-# the cells in the gaps beside the notch.
+# check_placement has held every cell off the hard blockages; the gap at
+# the clock pin is counted.
 utl::info FLW 422 "[count_beside_notch] cells east of the notch's face"
 
 global_connect
