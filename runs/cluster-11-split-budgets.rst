@@ -50,25 +50,29 @@ partitions 3 and 7, on older views and wire estimates.
 
 .. table:: Excess over the top's part of the input budgets at placement (ps)
 
-   =========  ==============  ==============  ==============  ==============
-   Partition  Fill, first     Fill, second    Hint, first     Hint, second
-   =========  ==============  ==============  ==============  ==============
-   0          -11.2           -11.7           +208.9          +91.7
-   1          +95.6           +99.7           +119.4          -44.8
-   2          +30.3           +30.3           -46.8           -46.8
-   3          +113.8          +104.6          +50.1           +105.8
-   4          +13.9           -14.4           +214.9          +93.5
-   5          +61.5           +61.5           +125.2          -43.0
-   6          +50.7           +42.5           -46.5           -52.4
-   7          +110.5          +100.7          +47.5           +111.1
-   =========  ==============  ==============  ==============  ==============
+   =========  ==========  ==========  ==========  ==========  ==========  ==========
+   Partition  Fill,       Fill,       Fill,       Hint,       Hint,       Hint,
+              first       second      kept        first       second      kept
+   =========  ==========  ==========  ==========  ==========  ==========  ==========
+   0          -11.2       -11.7       +2.9        +208.9      +91.7       +100.2
+   1          +95.6       +99.7       +98.6       +119.4      -44.8       +29.3
+   2          +30.3       +30.3       +51.5       -46.8       -46.8       -11.4
+   3          +113.8      +104.6      +54.7       +50.1       +105.8      +134.3
+   4          +13.9       -14.4       -16.4       +214.9      +93.5       +106.0
+   5          +61.5       +61.5       +61.7       +125.2      -43.0       +32.0
+   6          +50.7       +42.5       +62.1       -46.5       -52.4       -5.4
+   7          +110.5      +100.7      +51.9       +47.5       +111.1      +134.1
+   =========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The columns marked kept are the flow as it now stands (see below): cluster
+10's split, west of the face, with the hint registers moved.
 
 Moving the hint registers brought the hint tags of columns 1 and 2 within
 their part. Those of columns 0 and 3 still miss, since the tag bus runs
 about 210 um each way from the middle, and the worst of partitions 0 and 4
 is now ``hint_valid``, whose per-partition registers were not moved. The
-buffers beside the pins gained about 10 ps on fill, which still misses by
-about 100 ps on columns 1 and 3. Those chains are built for the slack that
+buffers beside the pins did not help fill, which missed by about 100 ps on
+columns 1 and 3 with them and by 55 ps on column 3 with cluster 10's split. Those chains are built for the slack that
 the partition's view gives, not for the budget. ``u_partition_3/fill_tag[3]``
 arrives at 309.6 ps with 136.0 ps of slack, because the view's setup time at
 that pin is -242.4 ps, so repair never shortens it::
@@ -95,7 +99,10 @@ moved to the face, but the first placement, without that repair, kept the
 same pace to its tenth iteration. The gaps and the split buffers beside the
 pins are therefore out of the flow again. The flow keeps cluster 10's
 split, the hint registers' move, the budget reports, and plain
-``repair_design``, and design review L1 stays open.
+``repair_design``. Its placement (13 min 18 s) leaves fill up to +98.6 ps
+and hint up to +134.3 ps over the top's part, with setup at -4.6 ps on the
+``engine*_restore_ready`` ports as before, so design review L1 stays
+open.
 
 Clock tree
 ----------
@@ -185,6 +192,7 @@ converged, so there is no routed top: detailed route, the ECO, finishing,
 the top's views and ``runs/cluster-route.png`` did not run, and the ECO's
 changes, taken from the partition's, are untested on the top. The
 partition had no GDS yet. The flow as it now stands, with cluster 10's split
-and the hint registers' move, was not taken past placement. A timed budget
+and the hint registers' move, was not taken past placement, so whether its
+global route converges on these views is not known. A timed budget
 for the partition pins, such as a budget view of the partition for the
 top's repair, was not tried.
