@@ -104,21 +104,21 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | with 16 write-arounds            |
 |      |                                        |          |                                        | outstanding.                     |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
-| R9   | No clock-latency budget between the    | serious  | The partition's clock pin is on its    | run partition-09, routed and     |
+| R9   | No clock-latency budget between the    | serious  | The partition's clock pin is on its    | Run partition-10, routed and     |
 |      | levels. Partition registers lag the    |          | inner edge. The top's tree reaches     | extracted: mean register clock   |
-|      | spine by about 85 to 300 ps, and by 50 |          | each partition pin earlier by the      | arrival 276.8 ps at SS (231.5 to |
-|      | ps more with the clock pin on the      |          | routed partition's measured insertion  | 302.8 ps) and 178.6 ps at FF,    |
+|      | spine by about 85 to 300 ps, and by 50 |          | each partition pin earlier by the      | arrival 278.0 ps at SS (239.1 to |
+|      | ps more with the clock pin on the      |          | routed partition's measured insertion  | 306.7 ps) and 180.1 ps at FF,    |
 |      | outer edge, which needs thousands of   |          | (target 250 ps at SS), and a 25 ps     | against the 250 ps target        |
-|      | hold buffers on the fill paths and     |          | skew allowance enters the partition's  | (pending list). Run cluster-08:  |
-|      | costs setup on the spill paths.        |          | port budgets.                          | the top's tree reaches the       |
-|      |                                        |          |                                        | partition pins ahead of its      |
-|      |                                        |          |                                        | registers by the views'          |
-|      |                                        |          |                                        | insertion within 0.2 ps at SS    |
-|      |                                        |          |                                        | and 3.6 ps at FF, with 720 hold  |
-|      |                                        |          |                                        | buffers. Flat timing across the  |
-|      |                                        |          |                                        | levels has run only as an        |
-|      |                                        |          |                                        | estimate with ideal clocks; the  |
-|      |                                        |          |                                        | routed top does not exist.       |
+|      | hold buffers on the fill paths and     |          | skew allowance enters the partition's  | (pending list). Run cluster-12:  |
+|      | costs setup on the spill paths.        |          | port budgets.                          | the top's tree reached the       |
+|      |                                        |          |                                        | partition pins within -6.4 ps of |
+|      |                                        |          |                                        | the views' insertion at SS and   |
+|      |                                        |          |                                        | -24.2 ps at FF, on interim views |
+|      |                                        |          |                                        | of partition 10's clock tree.    |
+|      |                                        |          |                                        | Flat timing across the levels    |
+|      |                                        |          |                                        | has run only as an estimate with |
+|      |                                        |          |                                        | ideal clocks, and the routed top |
+|      |                                        |          |                                        | does not exist.                  |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | R10  | Four 3 mW SRAMs in 130 × 42 um draw    | serious  | The split is 0.4% in the partition and | run partition-09: signoff ir on  |
 |      | about 2.2 W/mm², which scaled from the |          | 1.6% in the top. The top's M8 and M9   | the final database 0.310% on VDD |
@@ -133,15 +133,14 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | top: not run, the top is not     |
 |      |                                        |          |                                        | routed.                          |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
-| R11  | Both SRAM pairs opened into 10 um      | serious  | Banks 1 and 2 face the centre gap,     | run partition-09: global route   |
-|      | channels behind the banks. 278 nets a  |          | banks 0 and 3 face side channels with  | without overflow at 44.2% of the |
+| R11  | Both SRAM pairs opened into 10 um      | serious  | Banks 1 and 2 face the centre gap,     | Run partition-10: global route   |
+|      | channels behind the banks. 278 nets a  |          | banks 0 and 3 face side channels with  | without overflow at 44.9% of the |
 |      | channel, with hold buffers, left       |          | rows behind soft blockages, and the    | M2 to M5 tracks, with the        |
 |      | through a 10 um mouth at about 82% of  |          | engine pins sit over the gap.          | congestion map in                |
 |      | its tracks, and every refill bit       |          |                                        | runs/partition-congestion.png    |
-|      | turned back on itself.                 |          |                                        | (densest over the centre gap and |
-|      |                                        |          |                                        | the state table). Detailed route |
-|      |                                        |          |                                        | converged to no violation in 20  |
-|      |                                        |          |                                        | passes.                          |
+|      | turned back on itself.                 |          |                                        | (densest over the centre gap).   |
+|      |                                        |          |                                        | Detailed route converged to no   |
+|      |                                        |          |                                        | violation in 14 passes.          |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | R12  | ``cluster_request_ready`` cannot cross | serious  | An output queue at the west edge with  | backpressure run (run bench-01): |
 |      | the spine in one cycle. With 600 ps of |          | credit-based grants, so that ready     | ready dropped in the middle of a |

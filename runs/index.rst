@@ -26,6 +26,7 @@ unchecked.
    partition-07  partition  detailed route       +9.8      0      +0.6       0         0       8,097       ``partition-07-padding.rst``
    partition-08  partition  clock tree (stop)    +24.0     0      +6.4       n/a       n/a     7,966       ``partition-09-slvt-tree.rst``
    partition-09  partition  GDS, no ECO          -168.9    -464   -0.1       0         0       8,096       ``partition-09-slvt-tree.rst``
+   partition-10  partition  GDS, no ECO          +26.1     0      +4.2       0         0       8,133       ``partition-10-rc-scan.rst``
    cluster-01    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-01-polygon.rst``
    cluster-02    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-02-mesh.rst``
    cluster-03    top        placement            +20.8     0      n/a        n/a       n/a     n/a         ``cluster-03-place.rst``
@@ -36,6 +37,8 @@ unchecked.
    cluster-08    top        clock tree           -1.4      -3.9   +7.6       n/a       n/a     4,529       ``cluster-08-cts.rst``
    cluster-09    top        global route (stop)  n/a       n/a    n/a        44,256    n/a     n/a         ``cluster-09-grt.rst``
    cluster-10    top        global route         -6.0      -10.8  +8.7       0         n/a     n/a         ``cluster-10-notch-split.rst``
+   cluster-11    top        clock tree           -1.9      -1.9   +10.7      n/a       n/a     n/a         ``cluster-11-split-budgets.rst``
+   cluster-12    top        global route (stop)  -55.8     -118   -78.3      0         n/a     n/a         ``cluster-12-interim-grt.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:
@@ -68,6 +71,15 @@ Notes on the table:
   propagated clocks and estimated parasitics. Its placement was at +31.0 ps
   and its clock tree at -4.6 ps setup and +7.6 ps hold. The stage stopped in
   its report before writing its database.
+* partition-10's timing is that of the whole ``signoff run`` on the
+  database that the finishing stage wrote from the detailed route, outside
+  make, because the ECO's router held at 485 violations. Setup and hold
+  pass there. Its DRC count is the router's own.
+* cluster-11's figures are those of its clock tree, on views of an earlier
+  partition build; its trial global routes did not converge and were
+  stopped. cluster-12's are those of its converged global route before
+  repair, on views of partition 10's clock tree; repair stopped in
+  legalization, so no database was written.
 * cluster-07 and cluster-08 ran on partition views written, with the
   tree's insertion propagated, from the clock-tree database of a
   clean-checkout build made before partition 07 (LVT tree). cluster-09's overflow is that of the first global

@@ -7,14 +7,16 @@ design  = "designs/csu_partition.json"
 # ============================================================================
 # Files
 # ============================================================================
-# A partial run on an earlier stage names its database with -D odb=PATH.
+# A partial run on an earlier stage names its database with -D odb=PATH,
+# and a run on another build its GDS with -D gds=PATH.
 [vars]
 odb = "build/csu_partition/6_final.odb"
+gds = "build/csu_partition/6_final.gds"
 
 [files]
 synth = "build/csu_partition/1_synth.v"
 odb   = "$odb"
-gds   = "build/csu_partition/6_final.gds"
+gds   = "$gds"
 
 [[macro]]
 name = "fakeram_256x64"
