@@ -120,18 +120,17 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | ideal clocks, and the routed top |
 |      |                                        |          |                                        | does not exist.                  |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
-| R10  | Four 3 mW SRAMs in 130 × 42 um draw    | serious  | The split is 0.4% in the partition and | run partition-09: signoff ir on  |
-|      | about 2.2 W/mm², which scaled from the |          | 1.6% in the top. The top's M8 and M9   | the final database 0.310% on VDD |
-|      | kit's notes gives about 1.8% drop in   |          | mesh is sized over the SRAM bands, and | and 0.297% on VSS against 0.4%,  |
-|      | the top against a 1.5% share           |          | the top's analysis draws current where | at 29.57 mW. The top: the static |
-|      | (estimate).                            |          | it is drawn.                           | estimate on the placed top with  |
-|      |                                        |          |                                        | the grid stage's bump points     |
-|      |                                        |          |                                        | gives 1.60% on VDD and 2.43% on  |
-|      |                                        |          |                                        | VSS against 1.6% (estimate,      |
-|      |                                        |          |                                        | pending list), before the die    |
-|      |                                        |          |                                        | grew (L1). Sign-off IR of the    |
-|      |                                        |          |                                        | top: not run, the top is not     |
-|      |                                        |          |                                        | routed.                          |
+| R10  | Four 3 mW SRAMs in 130 × 42 um draw    | serious  | The split is 0.4% in the partition and | Run partition-10: signoff ir on  |
+|      | about 2.2 W/mm², which scaled from the |          | 1.6% in the top. The top's M8 and M9   | the database routed without ECO  |
+|      | kit's notes gives about 1.8% drop in   |          | mesh is sized over the SRAM bands, and | gives 0.303% on VDD and 0.296%   |
+|      | the top against a 1.5% share           |          | the top's analysis draws current where | on VSS against 0.4%. The top:    |
+|      | (estimate).                            |          | it is drawn.                           | with the bump rows of cluster    |
+|      |                                        |          |                                        | 11, the static estimate on the   |
+|      |                                        |          |                                        | placed top gives 1.36% on VDD    |
+|      |                                        |          |                                        | and 1.26% on VSS against 1.6%    |
+|      |                                        |          |                                        | (estimate, interim partition     |
+|      |                                        |          |                                        | views). Sign-off IR of the top:  |
+|      |                                        |          |                                        | not run, the top is not routed.  |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | R11  | Both SRAM pairs opened into 10 um      | serious  | Banks 1 and 2 face the centre gap,     | Run partition-10: global route   |
 |      | channels behind the banks. 278 nets a  |          | banks 0 and 3 face side channels with  | without overflow at 44.9% of the |

@@ -90,8 +90,10 @@ routed that net again, and held at 485 violations from its sixth pass on::
 
 It was stopped after 40 passes, so no ECO database exists and make's
 ``6_3_eco`` target is unbuilt. A trial that padded only the new and
-resized cells (2,144 cells with the taps) showed 484 violations early in
-its first pass as well. Where the violations stand was not read. The
+resized cells (2,144 cells with the taps) hit the same ``DRT-1231`` on the
+same SE pin and stood at 484 violations in its first pass, so padding the
+ECO's cells is not the cure; it was stopped. The SE pin's net is one that
+the ECO touched, and what blocks the pin's access was not read. The
 finishing stage ran on the routed database instead, outside make, into
 ``build/p10-noeco`` (``BUILD_DIR=build/p10-noeco
 ECO_ODB=build/csu_partition/6_2_route.odb``): no antenna violation, and the
@@ -110,3 +112,35 @@ on the stage margins. Fitted as medians on this run, they leave a mean
 error of 46.3 ps at placement and 40.4 ps at the clock tree against 40 ps,
 because the spread at those stages is wider than the limit. Global route
 leaves 19.6 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/csu_partition.toml -j 4 -D
+odb=build/p10-noeco/6_final.odb -D gds=build/p10-noeco/6_final.gds`` at
+the content of commit 56836fb, with the pending list as it stood before it,
+took 49 minutes beside other runs::
+
+    figures: synth_cells=30506 die_area_um2=14067 cell_area_um2=5261.7
+             wire_length_um=3.4556e+05 power_mw=29.46 setup_slack_ns=0.026088
+             hold_slack_ns=0.004225 timed_endpoints=22868 exceptions=3
+    SIGNOFF FAIL csu_partition (not signed off): 24 passed; failed: slack;
+    open: clocks, electrical, record
+
+Slack's only failing item was its own pending row, under which nothing
+failed any more, so the row is gone from the list. Routing, DRC, LVS,
+equivalence, gate-level simulation, crossings, exceptions, coverage,
+mutants, power and IR (0.303% on VDD and 0.296% on VSS against 0.4%)
+passed. Electrical stays open at 113 slew pins at SS (worst 435.4 ps at
+``u_staging_buffer/_3844_/A``), which the ECO would have repaired, clocks at
+8 register clock pins over 60 ps at TT (worst 72.5 ps on a gated leaf net
+of 17 flops that one ``BUFx24`` drives), and record because this database
+is not the flow's final one and was not recorded.
+
+Not checked
+-----------
+
+The clock-edge limit of the tree did not bound the routed leaf nets, and a
+smaller sink cluster was not tried. The ECO's stall was not traced to its
+cause. The views for the top were not written from this database, so the
+top still has none from a routed partition.

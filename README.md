@@ -26,31 +26,33 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 17, top 28 and 19 | `make signoff-function` | ed46695 |
 | Partition cells | about 27,000 | 30,510 synthesized at 32 contexts | synth-01 | 5b0619f |
 | Top's own cells | about 15,500 | 18,503 synthesized | cluster-10 | 5b0619f |
-| Partition setup at SS, 5% OCV, extracted | met | -168.9 ps at four chain-head scan inputs from `scan_in` in the func mode, every other endpoint met (`signoff` slack) | partition-09 | 5a84ccd |
-| Partition hold at FF, extracted | met | -0.1 ps at one scan hop (`signoff` slack) | partition-09 | 5a84ccd |
-| Partition routing | no violation | 0 router violations after 20 passes, `signoff` routing passes | partition-09 | 5a84ccd |
-| Partition utilization | 53% at the start | 53.4% at floorplan, 55% placed, 58% routed | partition-09 | 6afd371 |
-| SLVT share of cells | at most 28% | 2.3% of the partition (779 of 33,538) | partition-09 (`make check-layout-partition`) | 5a84ccd |
-| Partition clock insertion at SS | 250 ps | 276.8 ps mean (231.5 to 302.8), extracted after detailed route | partition-09 | 6afd371 |
-| Static IR drop, partition | 0.4% | 0.310% VDD, 0.297% VSS (`signoff` ir, final database) | partition-09 | 5a84ccd |
-| Static IR drop, top | 1.6% | 1.60% VDD, 2.43% VSS (estimate on the placed top) | `make check-ir-estimate` | d18eeaf |
-| Top placed setup at SS | no worse than -55 ps | +22.4 ps | cluster-07 | 3693bb7 |
-| Top global route | no overflow | no overflow after 14 extra iterations, -6.0 ps SS setup and +8.7 ps FF hold after repair, no database written | cluster-10 | 90f8092 |
+| Partition setup at SS, 5% OCV, extracted | met | +26.1 ps (`signoff` slack, on the database routed without ECO) | partition-10 | 56836fb |
+| Partition hold at FF, extracted | met | +4.2 ps (`signoff` slack, same database) | partition-10 | 56836fb |
+| Partition slew at every corner | at most 320 ps | 113 pins over at SS, worst 435.4 ps (`signoff` electrical, no ECO) | partition-10 | 56836fb |
+| Partition clock edge at TT | at most 60 ps | 8 of 5,226 register clock pins over, worst 72.5 ps (`signoff` clocks) | partition-10 | 56836fb |
+| Partition routing | no violation | 0 router violations after 14 passes, `signoff` routing passes | partition-10 | 56836fb |
+| Partition utilization | 53% at the start | 53.4% at floorplan, 55% placed, 58.1% routed | partition-10 | a53b53a |
+| SLVT share of cells | at most 28% | 2.3% of the partition (782 of 33,888) | partition-10 (`make check-layout-partition`) | 56836fb |
+| Layer R and C before routing against extraction | within 5% a layer | M2 to M5 and the clock wire within 3.9% | partition-10 (`make check-layout-partition`) | 56836fb |
+| Partition clock insertion at SS | 250 ps | 278.0 ps mean (239.1 to 306.7), extracted after detailed route | partition-10 | a53b53a |
+| Static IR drop, partition | 0.4% | 0.303% VDD, 0.296% VSS (`signoff` ir, database routed without ECO) | partition-10 | 56836fb |
+| Static IR drop, top | 1.6% | 1.36% VDD, 1.26% VSS (estimate on the placed top, interim partition views) | cluster-11 (`tools/ir_estimate.py`) | 72fb566 |
+| Top placed setup at SS | no worse than -55 ps | +2.4 ps at the partition pins, every endpoint met, ideal clocks | cluster-12 | 7245248 |
+| Top global route | no overflow | no overflow after 15 extra iterations, -55.8 ps SS and -78.3 ps FF hold before repair, repair stopped in legalization | cluster-12 | 7245248 |
 
 The design is not signed off. The partition is routed with no router
-violation, filled and streamed to GDS, and its views for the top are written
-from the extracted database (run partition-09). Its whole `signoff run` on
-that database ended SIGNOFF FAIL with 24 checks passed, among them routing,
-DRC, LVS, equivalence, gate-level simulation, crossings, coverage, mutants,
-power (29.57 mW) and IR drop. Slack fails at four chain-head scan inputs and
-one scan hop, electrical at 54 slew pins and clocks at 3 clock pins over the
-60 ps edge at TT, and record because `runs/signoff.csv` has no row yet. Each
-stands in `signoff/pending`. The ECO stage that would mend the timing misses
-did not converge, so the final database was written from the detailed route.
-The top's global route converges with a taller spine and the nets across the
-notch split (run cluster-10), but the top is not yet detailed-routed, so it
-has no GDS, views or sign-off run, and `make signoff` has not run from a clean
-checkout.
+violation in 14 passes, with the layer RC that the flow estimates with now
+within 5% of extraction (run partition-10). Its ECO did not converge, so the
+finishing stage wrote the GDS from the detailed route, outside make, and the
+whole `signoff run` judged that database. Slack passes at both corners in
+both modes. Electrical fails at 113 slew pins that the ECO would repair,
+clocks at 8 register clock pins over the 60 ps edge at TT, and record
+because `runs/signoff.csv` has no row for a database that is not the
+flow's final one. Each stands in `signoff/pending`. The top's kept flow
+converges in global route on interim partition views, but its first repair
+round stops in legalization (run cluster-12), so the top has no detailed
+route, GDS, views or sign-off run, and `make signoff` has not run from a
+clean checkout.
 
 RTL freeze is declared at commit 5b0619f. The RTL has not changed since, and
 coverage runs in CI from that commit on. A later RTL change needs a reason
@@ -88,6 +90,7 @@ case, and `signoff run --early` at both levels.
 | `make signoff` | every level to GDS, `signoff run` for the partition and the top in every mode, and the own checks |
 | `make check-floorplan`, `check-floorplan-cluster` | floorplan and scan targets of each placed level, with a failing case |
 | `make check-scan`, `check-scan-cluster` | shift through every chain of each level, with a failing case |
+| `make check-scan-paths` | structural proof behind the func mode's scan exceptions, at both levels, with a failing case each |
 | `make check-reset`, `check-reset-netlist` | four-state reset simulation in Icarus, on the RTL and on netlists |
 | `make check-flat-sta` | flat timing across the hierarchy in `sta` at SS and FF |
 | `make check-layout-partition`, `check-layout-cluster` | utilization, Vt mix, skew and insertion, RC correlation and stage margins |
