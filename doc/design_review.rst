@@ -221,17 +221,24 @@ The table gives each finding with its fix and the test or run that covers it.
 |      | a beat that it then discards.          |          | specification.                         | save beat held from the first    |
 |      |                                        |          |                                        | cycle after it.                  |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
-| L1   | At 24.3 um the spine left 5.94 um      | serious  | Spine 48.6 um with the notch at half   | run cluster-10: first global     |
+| L1   | At 24.3 um the spine left 5.94 um      | serious  | Spine 48.6 um with the notch at half   | Run cluster-10: first global     |
 |      | beside the notch, and about 540 nets   |          | of it (24.3 um), hard blockages in the | route 14,297 overflow, converged |
 |      | with loads in both partitions 3 and 7  |          | half-spines beside the notch with a 4  | in 18 extra iterations. A review |
 |      | (column 3's fill bits, the hint tag    |          | um gap at the clock pin, and each net  | of the change at placement found |
 |      | bits) ran through the notch. The top's |          | with loads on both sides split into    | the fill inputs of partitions 3  |
 |      | first global route had 44,256          |          | one buffered net a side west of the    | and 7 up to 117 ps and the hint  |
 |      | overflow, 30,128 of it inside the      |          | notch's face.                          | inputs up to 61 ps over their    |
-|      | notch, and did not converge (run       |          |                                        | budgets, because the buffers     |
-|      | cluster-09).                           |          |                                        | stand west of a fill stage at    |
-|      |                                        |          |                                        | the face, and no IR run on the   |
-|      |                                        |          |                                        | taller die. Open.                |
+|      | notch, and did not converge (run       |          |                                        | budgets. Run cluster-11: buffers |
+|      | cluster-09).                           |          |                                        | beside the pins did not bring    |
+|      |                                        |          |                                        | fill within 100 ps and stopped   |
+|      |                                        |          |                                        | global route converging, and the |
+|      |                                        |          |                                        | kept flow, with the hint         |
+|      |                                        |          |                                        | registers moved to the middle of |
+|      |                                        |          |                                        | their loads, places with fill up |
+|      |                                        |          |                                        | to 98.6 ps and hint up to 134.3  |
+|      |                                        |          |                                        | ps over the top's part. Run      |
+|      |                                        |          |                                        | cluster-12: global route         |
+|      |                                        |          |                                        | converges. Open.                 |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | S1   | An engine with all eight threads       | serious  | None beyond the specification. A       | reviews run, task                |
 |      | resident takes restore B only once its |          | refill that waits for a staging slot   | refill_waits_for_save on engines |
