@@ -58,7 +58,13 @@ cycles after its hint, bound 42``, and ``+review_fault=short_reset`` (a
 pulse of one cycle) reproduced the case of S3: pre-reset data at a restore
 port and pre-reset write-around beats at cleared memory.
 
-Not run
--------
+Coverage and mutants
+--------------------
 
-Coverage and mutants were not run on this testbench here; CI runs both.
+CI at commit 56836fb ran both on this testbench. Coverage stayed at 100% of
+lines and 99.3% of branches at both levels. The partition's mutants fell
+from 30 of 30 to 29 of 30 (17 of 20 in control, against bars of 26 and
+14). Mutant 4, ``lane_valid[2]`` stuck at 1 in the hint match's record
+compare, now survives, because the new tasks moved the random traffic that
+had caught it. It stands in the pending list until a directed case catches
+it. The top's stayed at 28 of 30 and 19 of 20.
