@@ -85,6 +85,8 @@ set_output_delay {*}$core -min -25 [get_ports scan_out*]
 
 # Setup from scan_in is cut in this mode, because scan_en holds every scan
 # multiplexer on its functional input, so no flop captures a scan input.
+# make check-scan-paths proves the structure: each scan_in reaches only the
+# SI pin of its chain head, and every SE pin follows scan_en.
 # The shift mode times these paths in its own 10 ns period. Hold stays
 # checked here, with the shift mode's budget, so that the flow's hold repair
 # covers it. The hold cells that a chain head needs at FF overran the setup

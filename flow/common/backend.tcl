@@ -36,10 +36,12 @@ proc set_flow_rc {} {
 }
 
 # The clock edge limit of 60 ps holds at TT, where edges are about a
-# quarter faster than at SS. The tree is built and repaired to 72 ps at SS.
+# fifth faster than at SS. Extracted leaf edges came out a fifth slower
+# than the tree's own estimate (72.5 ps at TT against a 72 ps target at SS,
+# partition 10), so the tree is built and repaired to 60 ps at SS.
 proc limit_clock_slew {} {
-  configure_cts_characterization -max_slew 72
-  set_max_transition 72 -clock_path [all_clocks]
+  configure_cts_characterization -max_slew 60
+  set_max_transition 60 -clock_path [all_clocks]
 }
 
 # ----------------------------------------------------------------------------

@@ -141,7 +141,7 @@ report_corner_slack "tree"
 # The hold margin covers the change from estimated to extracted parasitics
 # and the few ps by which hold reads worse at the top than in the block.
 set hold_margin [setting HOLD_MARGIN 10]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 40 -cap_margin 10
 repair_timing -setup -verbose
 repair_hold $hold_margin
 

@@ -49,7 +49,7 @@ set hold_margin [setting HOLD_MARGIN 10]
 set setup_floor [setting SETUP_FLOOR -30]
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 40 -cap_margin 10
   repair_timing -setup -verbose
   repair_hold $hold_margin
   detailed_placement

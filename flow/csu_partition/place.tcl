@@ -39,7 +39,12 @@ global_placement -timing_driven -routability_driven -density 0.60 \
 # port buffer as its driver. The case is lifted while the net is buffered.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+
+# Extracted edges on long nets of wide fanout came out up to 1.6 times the
+# estimate (435 ps against 275 ps at global route, partition 10), while no
+# net estimated under 200 ps passed the 320 ps limit. Every stage before
+# routing therefore repairs to 40% under the limit.
+repair_design -slew_margin 40 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup only. Hold is repaired once the clock tree is built.
