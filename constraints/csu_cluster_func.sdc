@@ -72,12 +72,18 @@ set_output_delay {*}$core -min 0   $core_scan_out
 # captures a scan input. The shift mode times these paths in its own 10 ns
 # period, and hold stays checked here. The wire from the west edge to the
 # east partitions' scan_in pins alone would miss their 870 ps budget.
+# The structure is proved by make check-scan-paths, which finds that scan_in
+# reaches only the SI pins of chain heads and the partitions' scan_in pins,
+# and that every SE pin and partition scan_en pin follows scan_en.
 set_false_path -setup -from [get_ports scan_in*]
 
 # Setup to scan_out is cut in this mode for the same reason: scan_out is
 # sampled only while shifting. A partition's chain end in the east column
 # reaches the west edge 30 ps after the 400 ps budget once the partition's
 # views carry its clock insertion.
+# make check-scan-paths proves that each scan_out is driven through buffers
+# and inverters only, from the last flop of a chain or from a partition's
+# scan_out pin.
 set_false_path -setup -to [get_ports scan_out*]
 
 # ============================================================================
