@@ -50,11 +50,11 @@ check-supply-sources: $(CLUSTER)/3_pdn.odb
 # Sign-off
 # ============================================================================
 # Each level is run whole, the partition first because the top's levels
-# check reads its report. A run or an own check that fails is recorded and
+# check reads its report, and its figures go to runs/signoff.csv. A run or an own check that fails is recorded and
 # the next one still runs. An own check whose target stands as a key in
 # signoff/pending counts as open.
 define signoff_level
-signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(1) \
+signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/$(1) \
   > $(SIGNOFF_OUT)/$(1).log 2>&1 || true
 verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(SIGNOFF_OUT)/$(1).log | tail -n 1); \
   printf '%-28s %s\n' "$(1)" "$${verdict:-ERROR}" >> $(SIGNOFF_SUMMARY)
