@@ -54,6 +54,21 @@ report_corner_slack "routed"
 # ============================================================================
 # Repair
 # ============================================================================
+# Repair reroutes every net that it touches as it goes. A buffer that it
+# puts over a partition or over a hard blockage beside the notch has no
+# layer below M6 for its pins, so while the router must remove overflow,
+# each later reroute ran its rip-up rounds and then the router's own
+# legalization, which cannot reach that far and stopped on the buffer
+# (DPL-0036 after about 50 minutes in repair_design, cluster 12). Repair
+# therefore runs with congestion allowed, its cells are legalized here after
+# each step, and the closing incremental route removes the overflow.
+proc legalize_repairs {} {
+  # Repair buffers long wires where they run over a partition, up to 54 um
+  # from the nearest row.
+  clear_notch_sides
+  detailed_placement -max_displacement {150 60}
+}
+
 # Each round reroutes the nets that repair and legalization touched, which
 # moves hold at FF by a few ps, so a round that ends short is repeated once.
 # A third round's incremental route stopped on an edge usage of 65,535
@@ -61,14 +76,14 @@ report_corner_slack "routed"
 set hold_margin [setting HOLD_MARGIN 10]
 set setup_floor [setting SETUP_FLOOR -30]
 for {set round 1} {$round <= 2} {incr round} {
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   repair_design
+  legalize_repairs
+
   repair_timing -setup -verbose
   repair_hold $hold_margin
-  # Repair buffers long wires where they run over a partition, up to 54 um
-  # from the nearest row.
-  clear_notch_sides
-  detailed_placement -max_displacement {150 60}
+  legalize_repairs
+
   global_route -end_incremental -congestion_report_file $congestion_report \
     -congestion_iterations [setting GRT_ITERATIONS 100] {*}$congestion_flags
 
