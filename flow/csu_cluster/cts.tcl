@@ -232,7 +232,17 @@ set hold_margin [setting HOLD_MARGIN 15]
 repair_design
 repair_timing -setup -verbose
 repair_hold $hold_margin
-repair_timing -setup -verbose
+
+# Hold repair put 3,102 delay cells into cluster 12, 724 of them within
+# 20 um of the west edge on the cluster memory inputs. Legalization moved
+# them by up to 14 um, and an HB4xp67 at SS takes 79 ps into 0.7 fF but
+# 162 ps into 4 fF, so a port path that met setup missed it by 76 ps once
+# legalized. Setup is therefore repaired again on the legal placement,
+# without removing buffers, since those are the hold cells.
+clear_notch_sides
+detailed_placement -max_displacement {150 20}
+estimate_parasitics -placement
+repair_timing -setup -skip_buffer_removal -verbose
 
 clear_notch_sides
 detailed_placement -max_displacement {150 20}
