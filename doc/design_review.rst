@@ -14,7 +14,8 @@ requirement, and minor when it costs area, time or consistency without loss.
 Findings R1 to R14 come from the plan review, M1 to M7 from the protocol
 models of section 2, and L1 from the top's layout runs, with the change it
 led to reviewed in the same way. S1 to S3 come from a second review of the
-plan, and each had already been fixed in the specification.
+plan, and each had already been fixed in the specification. B1 comes from
+a testbench case written for a surviving mutant.
 
 The bench runs named below are runs of the top-level testbench: workload,
 latency, contention, overflow, backpressure, core_reset, apb_reset, registers
@@ -270,6 +271,15 @@ The table gives each finding with its fix and the test or run that covers it.
 |      | erased, and write-around beats from    |          | are not needed, because at 4 the first | edge H+4 and kept, nothing from  |
 |      | before it reach cluster memory that    |          | transfer is at edge H+4, after the     | before the reset seen. Run       |
 |      | was already cleared.                   |          | logic's first normal update.           | bench-02.                        |
++------+----------------------------------------+----------+----------------------------------------+----------------------------------+
+| B1   | A tag that a hint lane carried in an   | minor    | None needed in the RTL, which compares | overflow run, task               |
+|      | earlier cycle equals a record written  |          | a lane only in the cycle its valid is  | record_waits_for_own_hint: every |
+|      | around later with no hint of its own.  |          | high. The interface's row on a save    | lane against every record in all |
+|      | If the lane's valid were ignored in    |          | and a hint for the same tag leaves a   | eight partitions, no fetch or    |
+|      | the record compare, the record's fetch |          | hint before beat 0's transfer free     | restore until each record's own  |
+|      | would start without a hint.            |          | without a lower bound, and is still to | hint. Kills partition mutant 4.  |
+|      |                                        |          | be bounded by the compare cycle of the |                                  |
+|      |                                        |          | latency table.                         |                                  |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 
 2 Protocol model findings

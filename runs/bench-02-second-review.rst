@@ -68,3 +68,17 @@ from 30 of 30 to 29 of 30 (17 of 20 in control, against bars of 26 and
 compare, now survives, because the new tasks moved the random traffic that
 had caught it. It stands in the pending list until a directed case catches
 it. The top's stayed at 28 of 30 and 19 of 20.
+
+The overflow run's task ``record_waits_for_own_hint`` is that case. Each
+engine holds records below its group with unhinted write-arounds, takes
+four hints in one cycle on the four lanes, and parks the same four tags
+again so that they go around. No fetch or restore may come before each
+record's own hint, and engines e and e+4 take two lane rotations each, so
+every lane meets every record in all eight partitions. A first version
+that wrote around into record 0 alone did not catch mutant 4, which breaks
+only lane 2 against record 15. With the task, ``signoff run --only
+lock,design,bench,mutants`` gave 30 of 30 and 17 of 20 at the partition,
+the mutant failing in the overflow run with ``engine 7 restored tag bf2c52
+of record 15, which lane 2 carried before its save, without a hint``, and
+28 of 30 and 19 of 20 at the top. The partition's runs took 16.0 s in all
+and the overflow run grew from 27,189 to 30,123 cycles.

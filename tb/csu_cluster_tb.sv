@@ -1486,6 +1486,18 @@ module csu_cluster_tb;
     end
   endtask
 
+  task automatic wait_written(int engine, logic [23:0] tag, int limit, string where);
+    int waited;
+    waited = 0;
+    while (!context_written(engine, tag)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail_and_stop($sformatf("%s: engine %0d never wrote tag %h around", where, engine, tag));
+      end
+    end
+  endtask
+
   // The save port must stay shut for the whole span while a save waits.
   task automatic expect_save_held(int engine, logic [23:0] tag, int span, string where);
     repeat (span) begin
@@ -2934,6 +2946,97 @@ module csu_cluster_tb;
     hint_all_engines(4000, "fetch ahead end");
   endtask
 
+  // The hint register reloads all four lane tags whenever any lane is
+  // valid, so an idle lane keeps the tag of its last hint. Four threads
+  // hinted in one cycle, one on each lane, are refilled and park again
+  // under the same tags, which go around the full store into records 4g to
+  // 4g+3 while unhinted write-arounds hold the records below. None may be
+  // fetched before a hint of its own. Engines e and e+4 take group
+  // g = e mod 4 and two lane rotations each, so every record meets every
+  // lane.
+  task automatic record_waits_for_own_hint();
+    logic [23:0] tags [ENGINE_COUNT][4];
+    int          rotation;
+    int          start;
+
+    // Full stores, records below each group held
+    /* verilator unroll_disable */
+    for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
+      fill_store(engine, STORE_DEPTH - parked_in_store(engine));
+      around_tags[engine].delete();
+      write_around(engine, 4 * (engine % 4));
+    end
+    wait_quiet(3000, "own hint setup");
+
+    for (int round = 0; round < 2; round++) begin
+      // Four refills in one cycle, one on each lane
+      start = cycle + 4;
+      /* verilator unroll_disable */
+      for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
+        rotation = 2 * (engine / 4) + round;
+        for (int index = 0; index < 4; index++) begin
+          tags[engine][index] = stored_tags[engine].pop_front();
+          hint(engine, tags[engine][index], (index + rotation) % LANE_COUNT, start + engine);
+        end
+      end
+      wait_quiet(1000, "own hint refills");
+
+      // Same tags parked again behind four fillers, so they go around
+      request_log.delete();
+      /* verilator unroll_disable */
+      for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
+        fill_store(engine, 4);
+        for (int index = 0; index < 4; index++) begin
+          save_context(engine, tags[engine][index], 3'(index));
+        end
+      end
+      /* verilator unroll_disable */
+      for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
+        for (int index = 0; index < 4; index++) begin
+          wait_written(engine, tags[engine][index], 1000, "own hint write-arounds");
+        end
+      end
+      wait_cycles(40);
+      /* verilator unroll_disable */
+      for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
+        rotation = 2 * (engine / 4) + round;
+        for (int index = 0; index < 4; index++) begin
+          if (!has_context(engine, tags[engine][index])) begin
+            fail($sformatf("engine %0d restored tag %h of record %0d, which lane %0d carried before its save, without a hint",
+                           engine, tags[engine][index], 4 * (engine % 4) + index, (index + rotation) % LANE_COUNT));
+          end
+        end
+      end
+      foreach (request_log[index]) begin
+        if (!request_log[index].write) begin
+          fail($sformatf("engine %0d fetched tag %h before any hint for its record", request_log[index].engine,
+                         request_log[index].tag));
+        end
+      end
+
+      // Own hints fetch them
+      clear_restore_logs();
+      /* verilator unroll_disable */
+      for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
+        for (int index = 0; index < 4; index++) begin
+          hint(engine, tags[engine][index], -1, -1);
+        end
+      end
+      wait_quiet(3000, "own hints");
+      /* verilator unroll_disable */
+      for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
+        for (int index = 0; index < 4; index++) begin
+          if (restored_how(engine, tags[engine][index]) != 1) begin
+            fail($sformatf("engine %0d tag %h did not come back through cluster memory", engine,
+                           tags[engine][index]));
+          end
+        end
+      end
+    end
+    hint_all_engines(6000, "own hint end");
+    check_registers("own hint end");
+  endtask
+
   task automatic test_overflow();
     logic [23:0] tag;
     logic [23:0] held_tag;
@@ -3070,6 +3173,7 @@ module csu_cluster_tb;
     wait_quiet(1000, "limits");
     check_registers("limits");
     hint_all_engines(4000, "limits end");
+    record_waits_for_own_hint();
     all_engines_around();
     fetch_ahead_on_every_record();
     check_registers("overflow end");
