@@ -14,14 +14,14 @@ CLUSTER_VIEWS_IN   ?= $(PARTITION)/views
 CLUSTER_PARTITION_LIBS := $(CLUSTER_VIEWS_IN)/csu_partition_slow.lib $(CLUSTER_VIEWS_IN)/csu_partition_fast.lib
 CLUSTER_PARTITION_DB    = $(firstword $(wildcard $(PARTITION)/6_final.odb) $(PARTITION)/5_2_cts.odb)
 CLUSTER_PARTITION_SPEF  = $(wildcard $(basename $(CLUSTER_PARTITION_DB)).spef)
-CLUSTER_OPENROAD        = PARTITION_VIEWS=$(CLUSTER_VIEWS_IN) $(OPENROAD)
+CLUSTER_OPENROAD        = BUILD_DIR=$(CLUSTER) PARTITION_VIEWS=$(CLUSTER_VIEWS_IN) $(OPENROAD)
 CLUSTER_BACKEND        := flow/common/backend.tcl flow/csu_cluster/reports.tcl flow/csu_cluster/notch.tcl
 
 # The partition's view sessions write its Liberty views beside the LEF.
 $(CLUSTER_PARTITION_LIBS) $(CLUSTER_VIEWS_IN)/csu_partition_typical.lib: $(CLUSTER_VIEWS_IN)/csu_partition.lef ;
 
 $(CLUSTER)/partition_insertion.txt: $(CLUSTER)/partition_insertion.stamp
-	PARTITION_ODB=$(CLUSTER_PARTITION_DB) $(OPENROAD) flow/csu_cluster/partition_insertion.tcl
+	BUILD_DIR=$(CLUSTER) PARTITION_ODB=$(CLUSTER_PARTITION_DB) $(OPENROAD) flow/csu_cluster/partition_insertion.tcl
 
 # The views are written from the partition's database, so once they exist
 # the database does too.
@@ -92,7 +92,7 @@ $(CLUSTER)/6_3_eco.stamp: $(CLUSTER)/6_2_route.odb flow/csu_cluster/eco.tcl $(ST
 # The GDS merges the partition's own, so a missing partition layout stops
 # the final target here rather than giving a stream without it.
 $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.gds &: $(CLUSTER)/6_final.stamp
-	$(CLUSTER_OPENROAD) flow/csu_cluster/finish.tcl
+	PARTITION_GDS=$(PARTITION)/6_final.gds $(CLUSTER_OPENROAD) flow/csu_cluster/finish.tcl
 	test -f $(CLUSTER)/6_final.gds
 
 $(CLUSTER)/6_final.stamp: $(CLUSTER)/6_3_eco.odb $(PARTITION)/6_final.gds flow/csu_cluster/finish.tcl \
