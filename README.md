@@ -23,7 +23,7 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Swap rate, slowest engine | at most 8 cycles a swap | 8.00 | bench `workload` (`signoff run --only bench`) | 5b0619f |
 | Hint to last refill beat | at most 14 cycles uncontended | 14 (hint pairs), 11 for a single hint | bench `latency` | 5b0619f |
 | Line and branch coverage | at least 90% | partition 100% and 99.3%, top 100% and 99.3% | `make coverage` (CI) | 56836fb |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 and 17, top 28 and 19 | `make signoff-function` (CI) | 56836fb |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 17, top 28 and 19 | `signoff run --only lock,design,bench,mutants` (bench-02) | b88395d |
 | Partition cells | about 27,000 | 30,510 synthesized at 32 contexts | synth-01 | 5b0619f |
 | Top's own cells | about 15,500 | 18,503 synthesized | cluster-10 | 5b0619f |
 | Partition setup at SS, 5% OCV, extracted | met | +26.1 ps (`signoff` slack, on the database routed without ECO) | partition-10 | 56836fb |
