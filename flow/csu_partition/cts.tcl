@@ -115,6 +115,60 @@ foreach iterm $sram_pins {
   utl::info FLW 311 "[[$iterm getInst] getName] clock from [$leaf_buffer getName],\
     [format %.1f [ord::dbu_to_microns $distance]] um from its nearest point"
 }
+
+# ----------------------------------------------------------------------------
+# Stray sinks
+# ----------------------------------------------------------------------------
+
+# Timing-driven placement can pull one register of a gated group far from
+# the rest, and its leaf buffer then drives it over a long wire. One such
+# register 80 um from its leaf read 87.5 ps at TT once routed, against an
+# estimate within 60 ps at SS (partition 11). A register more than 30 um
+# from its leaf buffer gets a buffer of its own beside it.
+set stray_limit [ord::microns_to_dbu 30]
+set stray_master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
+set strays 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] driver_x driver_y
+  set leaf_net [[$inst findITerm Y] getNet]
+  set far {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $stray_limit} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $stray_master stray_clock_buffer_$strays]
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $leaf_net
+  set net [odb::dbNet_create $block stray_clock_$strays]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  utl::info FLW 312 "[llength $far] registers of [$leaf_net getName] moved to stray_clock_$strays"
+  incr strays
+}
 detailed_placement
 
 estimate_parasitics -placement
