@@ -27,6 +27,7 @@ unchecked.
    partition-08  partition  clock tree (stop)    +24.0     0      +6.4       n/a       n/a     7,966       ``partition-09-slvt-tree.rst``
    partition-09  partition  GDS, no ECO          -168.9    -464   -0.1       0         0       8,096       ``partition-09-slvt-tree.rst``
    partition-10  partition  GDS, no ECO          +26.1     0      +4.2       0         0       8,133       ``partition-10-rc-scan.rst``
+   partition-11  partition  GDS, no ECO          +6.8      0      +6.4       0         0       8,157       ``partition-11-slew-margin.rst``
    cluster-01    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-01-polygon.rst``
    cluster-02    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-02-mesh.rst``
    cluster-03    top        placement            +20.8     0      n/a        n/a       n/a     n/a         ``cluster-03-place.rst``
@@ -39,6 +40,7 @@ unchecked.
    cluster-10    top        global route         -6.0      -10.8  +8.7       0         n/a     n/a         ``cluster-10-notch-split.rst``
    cluster-11    top        clock tree           -1.9      -1.9   +10.7      n/a       n/a     n/a         ``cluster-11-split-budgets.rst``
    cluster-12    top        global route (stop)  -55.8     -118   -78.3      0         n/a     n/a         ``cluster-12-interim-grt.rst``
+   cluster-13    top        global route         -13.6     -29    +0.2       0         n/a     4,595       ``cluster-13-repair-legalize.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:
@@ -80,6 +82,13 @@ Notes on the table:
   stopped. cluster-12's are those of its converged global route before
   repair, on views of partition 10's clock tree; repair stopped in
   legalization, so no database was written.
+* partition-11's timing is that of the whole ``signoff run`` on the
+  database that the finishing stage wrote from the detailed route, outside
+  make, because its ECO was stopped unfinished. Its DRC count is the
+  router's own, and signoff's drc check passes.
+* cluster-13's figures are those of its global route after one repair
+  round, on views of partition 10's routed database. Its detailed route was
+  still running when the record was written.
 * cluster-07 and cluster-08 ran on partition views written, with the
   tree's insertion propagated, from the clock-tree database of a
   clean-checkout build made before partition 07 (LVT tree). cluster-09's overflow is that of the first global

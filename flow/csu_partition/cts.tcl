@@ -122,7 +122,7 @@ foreach iterm $sram_pins {
 
 # Timing-driven placement can pull one register of a gated group far from
 # the rest, and its leaf buffer then drives it over a long wire. One such
-# register 80 um from its leaf read 87.5 ps at TT once routed, against an
+# register 86 um from its leaf read 87.5 ps at TT once routed, against an
 # estimate within 60 ps at SS (partition 11). A register more than 30 um
 # from its leaf buffer gets a buffer of its own beside it.
 set stray_limit [ord::microns_to_dbu 30]

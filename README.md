@@ -26,33 +26,37 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 17, top 28 and 19 | `signoff run --only lock,design,bench,mutants` (bench-02) | b88395d |
 | Partition cells | about 27,000 | 30,510 synthesized at 32 contexts | synth-01 | 5b0619f |
 | Top's own cells | about 15,500 | 18,503 synthesized | cluster-10 | 5b0619f |
-| Partition setup at SS, 5% OCV, extracted | met | +26.1 ps (`signoff` slack, on the database routed without ECO) | partition-10 | 56836fb |
-| Partition hold at FF, extracted | met | +4.2 ps (`signoff` slack, same database) | partition-10 | 56836fb |
-| Partition slew at every corner | at most 320 ps | 113 pins over at SS, worst 435.4 ps (`signoff` electrical, no ECO) | partition-10 | 56836fb |
-| Partition clock edge at TT | at most 60 ps | 8 of 5,226 register clock pins over, worst 72.5 ps (`signoff` clocks) | partition-10 | 56836fb |
-| Partition routing | no violation | 0 router violations after 14 passes, `signoff` routing passes | partition-10 | 56836fb |
-| Partition utilization | 53% at the start | 53.4% at floorplan, 55% placed, 58.1% routed | partition-10 | a53b53a |
-| SLVT share of cells | at most 28% | 2.3% of the partition (782 of 33,888) | partition-10 (`make check-layout-partition`) | 56836fb |
-| Layer R and C before routing against extraction | within 5% a layer | M2 to M5 and the clock wire within 3.9% | partition-10 (`make check-layout-partition`) | 56836fb |
-| Partition clock insertion at SS | 250 ps | 278.0 ps mean (239.1 to 306.7), extracted after detailed route | partition-10 | a53b53a |
-| Static IR drop, partition | 0.4% | 0.303% VDD, 0.296% VSS (`signoff` ir, database routed without ECO) | partition-10 | 56836fb |
+| Partition setup at SS, 5% OCV, extracted | met | +6.8 ps (`signoff` slack, on the database routed without ECO) | partition-11 | b88395d |
+| Partition hold at FF, extracted | met | +6.4 ps (`signoff` slack, same database) | partition-11 | b88395d |
+| Partition slew at every corner | at most 320 ps | no pin over at any corner (`signoff` electrical, no ECO) | partition-11 | b88395d |
+| Partition clock edge at TT | at most 60 ps | 8 of 5,226 register clock pins over, worst 87.5 ps on a register 86 um from its leaf buffer (`signoff` clocks) | partition-11 | b88395d |
+| Partition routing | no violation | 0 router violations after 11 passes, `signoff` routing and drc pass | partition-11 | b88395d |
+| Partition utilization | 53% at the start | 53.4% at floorplan, 55% placed, 58.3% routed | partition-11 | 058bc2e |
+| SLVT share of cells | at most 28% | 2.5% of the partition (849 of 34,378) | partition-11 (`make check-layout-partition`) | 058bc2e |
+| Layer R and C before routing against extraction | within 5% a layer | M2 to M5 and the clock wire within 3.5% | partition-11 (`make check-layout-partition`) | 058bc2e |
+| Partition clock insertion at SS | 250 ps | 278.6 ps mean (238.6 to 308.5), extracted after detailed route | partition-11 | 058bc2e |
+| Static IR drop, partition | 0.4% | 0.303% (`signoff` ir, database routed without ECO) | partition-11 | b88395d |
 | Static IR drop, top | 1.6% | 1.36% VDD, 1.26% VSS (estimate on the placed top, interim partition views) | cluster-11 (`tools/ir_estimate.py`) | 72fb566 |
-| Top placed setup at SS | no worse than -55 ps | +2.4 ps at the partition pins, every endpoint met, ideal clocks | cluster-12 | 7245248 |
-| Top global route | no overflow | no overflow after 15 extra iterations, -55.8 ps SS and -78.3 ps FF hold before repair, repair stopped in legalization | cluster-12 | 7245248 |
+| Top placed setup at SS | no worse than -55 ps | -3.3 ps (TNS -24.3 ps) at the eight engine restore_ready inputs, ideal clocks, on the routed partition 10 views | cluster-13 | 2d8391d |
+| Top global route | no overflow | no overflow after 19 extra iterations; after one repair round -13.6 ps SS and +0.2 ps FF hold, on the routed partition 10 views | cluster-13 | 2d8391d |
 
 The design is not signed off. The partition is routed with no router
-violation in 14 passes, with the layer RC that the flow estimates with now
-within 5% of extraction (run partition-10). Its ECO did not converge, so the
-finishing stage wrote the GDS from the detailed route, outside make, and the
-whole `signoff run` judged that database. Slack passes at both corners in
-both modes. Electrical fails at 113 slew pins that the ECO would repair,
-clocks at 8 register clock pins over the 60 ps edge at TT, and record
-because `runs/signoff.csv` has no row for a database that is not the
-flow's final one. Each stands in `signoff/pending`. The top's kept flow
-converges in global route on interim partition views, but its first repair
-round stops in legalization (run cluster-12), so the top has no detailed
-route, GDS, views or sign-off run, and `make signoff` has not run from a
-clean checkout.
+violation in 11 passes, with the layer RC that the flow estimates with
+within 3.5% of extraction (run partition-11). Repair before routing now
+aims 40% under the slew limit, which cleared every slew miss of
+partition 10. Its ECO was stopped unfinished in its router, so the
+finishing stage wrote the GDS from the detailed route, outside make, and
+the whole `signoff run` judged that database. Slack, electrical, DRC, LVS,
+IR and gate-level simulation pass. Clocks fails at 8 register clock pins
+over the 60 ps edge at TT, all on registers placed far from their leaf
+buffer, which the tree stage now buffers on their own (not yet routed),
+and record fails because `runs/signoff.csv` has no row for a database that
+is not the flow's final one. Each stands in `signoff/pending`. The top's
+flow now repairs and legalizes at global route and reaches no overflow
+with -13.6 ps SS and +0.2 ps FF on the routed partition's views (run
+cluster-13), but its detailed route had not finished, so the top has no
+GDS, views or sign-off run, and `make signoff` has not run from a clean
+checkout.
 
 RTL freeze is declared at commit 5b0619f. The RTL has not changed since, and
 coverage runs in CI from that commit on. A later RTL change needs a reason
