@@ -105,21 +105,23 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | with 16 write-arounds            |
 |      |                                        |          |                                        | outstanding.                     |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
-| R9   | No clock-latency budget between the    | serious  | The partition's clock pin is on its    | Run partition-10, routed and     |
+| R9   | No clock-latency budget between the    | serious  | The partition's clock pin is on its    | Run partition-11, routed and     |
 |      | levels. Partition registers lag the    |          | inner edge. The top's tree reaches     | extracted: mean register clock   |
-|      | spine by about 85 to 300 ps, and by 50 |          | each partition pin earlier by the      | arrival 278.0 ps at SS (239.1 to |
-|      | ps more with the clock pin on the      |          | routed partition's measured insertion  | 306.7 ps) and 180.1 ps at FF,    |
+|      | spine by about 85 to 300 ps, and by 50 |          | each partition pin earlier by the      | arrival 278.6 ps at SS (238.6 to |
+|      | ps more with the clock pin on the      |          | routed partition's measured insertion  | 308.5 ps) and 180.8 ps at FF,    |
 |      | outer edge, which needs thousands of   |          | (target 250 ps at SS), and a 25 ps     | against the 250 ps target        |
-|      | hold buffers on the fill paths and     |          | skew allowance enters the partition's  | (pending list). Run cluster-12:  |
-|      | costs setup on the spill paths.        |          | port budgets.                          | the top's tree reached the       |
-|      |                                        |          |                                        | partition pins within -6.4 ps of |
+|      | hold buffers on the fill paths and     |          | skew allowance enters the partition's  | (pending list). Run cluster-13:  |
+|      | costs setup on the spill paths.        |          | port budgets.                          | on the routed partition 10 views |
+|      |                                        |          |                                        | the top's tree reached the       |
+|      |                                        |          |                                        | partition pins within -5.3 ps of |
 |      |                                        |          |                                        | the views' insertion at SS and   |
-|      |                                        |          |                                        | -24.2 ps at FF, on interim views |
-|      |                                        |          |                                        | of partition 10's clock tree.    |
-|      |                                        |          |                                        | Flat timing across the levels    |
-|      |                                        |          |                                        | has run only as an estimate with |
-|      |                                        |          |                                        | ideal clocks, and the routed top |
-|      |                                        |          |                                        | does not exist.                  |
+|      |                                        |          |                                        | -25.6 ps at FF, but at global    |
+|      |                                        |          |                                        | route column 3's partition pins  |
+|      |                                        |          |                                        | came 45 to 61 ps late. Flat      |
+|      |                                        |          |                                        | timing across the levels has run |
+|      |                                        |          |                                        | only as an estimate with ideal   |
+|      |                                        |          |                                        | clocks, and the routed top does  |
+|      |                                        |          |                                        | not exist yet.                   |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | R10  | Four 3 mW SRAMs in 130 × 42 um draw    | serious  | The split is 0.4% in the partition and | Run partition-10: signoff ir on  |
 |      | about 2.2 W/mm², which scaled from the |          | 1.6% in the top. The top's M8 and M9   | the database routed without ECO  |
@@ -133,14 +135,15 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | views). Sign-off IR of the top:  |
 |      |                                        |          |                                        | not run, the top is not routed.  |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
-| R11  | Both SRAM pairs opened into 10 um      | serious  | Banks 1 and 2 face the centre gap,     | Run partition-10: global route   |
+| R11  | Both SRAM pairs opened into 10 um      | serious  | Banks 1 and 2 face the centre gap,     | Run partition-11: global route   |
 |      | channels behind the banks. 278 nets a  |          | banks 0 and 3 face side channels with  | without overflow at 44.9% of the |
 |      | channel, with hold buffers, left       |          | rows behind soft blockages, and the    | M2 to M5 tracks, with the        |
 |      | through a 10 um mouth at about 82% of  |          | engine pins sit over the gap.          | congestion map in                |
 |      | its tracks, and every refill bit       |          |                                        | runs/partition-congestion.png    |
 |      | turned back on itself.                 |          |                                        | (densest over the centre gap).   |
 |      |                                        |          |                                        | Detailed route converged to no   |
-|      |                                        |          |                                        | violation in 14 passes.          |
+|      |                                        |          |                                        | violation in 11 passes, and      |
+|      |                                        |          |                                        | signoff routing and drc pass.    |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | R12  | ``cluster_request_ready`` cannot cross | serious  | An output queue at the west edge with  | backpressure run (run bench-01): |
 |      | the spine in one cycle. With 600 ps of |          | credit-based grants, so that ready     | ready dropped in the middle of a |
