@@ -159,7 +159,7 @@ runs 68 um west to the merge gate, and repair put no buffer on it::
     repaired     fast   setup worst    191.3 tns        0.0  hold worst      0.2 tns        0.0
     u_spill_arbiter/gen_column[3].u_column/_1000_/B1  320.00  492.08 -172.08 (VIOLATED)
 
-The clock trees were built to 60 ps at SS, as the shared flow has set them
+The clock trees were built to 60 ps at SS, as the common flow procedures have set them
 since commit 058bc2e. Cluster 12 ran the flow of commit 7245248, where the
 limit was 72 ps. The core_clk registers spread over 124.4 ps at SS after the
 tree stage (483.9 to 608.3 ps), against 83.8 ps in cluster 12.
