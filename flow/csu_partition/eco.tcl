@@ -46,10 +46,18 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  # Setup is repaired by sizing alone, and the electrical limits and hold
+  # only where they fail. In partition 11 a margin of 10% on the limits
+  # rebuffered five wide nets that met them, and the router stalled on the
+  # new nets at 485 violations.
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -verbose
-  repair_hold [setting HOLD_MARGIN 5]
+  if {$electrical > 0} {
+    repair_design
+  }
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  if {$hold < 0} {
+    repair_hold [setting HOLD_MARGIN 5]
+  }
 
   # Cells that kept their master and place are held while the new and
   # resized ones are legalized. A resized cell held where it stood overlapped
