@@ -278,11 +278,11 @@ The table gives each finding with its fix and the test or run that covers it.
 | B1   | A tag that a hint lane carried in an   | minor    | None needed in the RTL, which compares | overflow run, task               |
 |      | earlier cycle equals a record written  |          | a lane only in the cycle its valid is  | record_waits_for_own_hint: every |
 |      | around later with no hint of its own.  |          | high. The interface's row on a save    | lane against every record in all |
-|      | If the lane's valid were ignored in    |          | and a hint for the same tag leaves a   | eight partitions, no fetch or    |
-|      | the record compare, the record's fetch |          | hint before beat 0's transfer free     | restore until each record's own  |
-|      | would start without a hint.            |          | without a lower bound, and is still to | hint. Kills partition mutant 4.  |
-|      |                                        |          | be bounded by the compare cycle of the |                                  |
-|      |                                        |          | latency table.                         |                                  |
+|      | If the lane's valid were ignored in    |          | and a hint for the same tag now gives  | eight partitions, no fetch or    |
+|      | the record compare, the record's fetch |          | the cycle from which such a hint finds | restore until each record's own  |
+|      | would start without a hint.            |          | the save, taken from the tag compare   | hint. Kills partition mutant 4.  |
+|      |                                        |          | of the latency table (interface,       | No case places a hint one or two |
+|      |                                        |          | section 10).                           | cycles before beat 0.            |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 
 2 Protocol model findings

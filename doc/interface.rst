@@ -615,12 +615,16 @@ bank, key or resource.
 +------------------------------------+----------------------------------------------------------------------------+
 | Case                               | Outcome                                                                    |
 +====================================+============================================================================+
-| Save and hint for the same tag     | A hint in the cycle of beat 0's transfer or later finds the entry, still   |
-|                                    | saving, and sets it waking. The refill starts once both halves are         |
-|                                    | written. If the save is written around, the hint sets the record's fetch   |
-|                                    | pending and the fetch follows the write-around. For a hint before beat 0's |
-|                                    | transfer the outcome is free: it wakes the entry or is dropped as an       |
-|                                    | unknown hint.                                                              |
+| Save and hint for the same tag     | A hint sampled at the hint port one cycle before beat 0's transfer or      |
+|                                    | later finds the entry, still saving, and sets it waking. The refill starts |
+|                                    | once both halves are written. If the save is written around, the hint sets |
+|                                    | the record's fetch pending and the fetch follows the write-around. A hint  |
+|                                    | sampled two or more cycles before beat 0's transfer reaches its tag        |
+|                                    | compare (cycle 3 of the latency table, Cirque-CSU specification, section   |
+|                                    | 7) no later than the cycle in which the save is allocated, so it does not  |
+|                                    | find the save. It acts only on a context that holds the tag at its compare |
+|                                    | and is dropped as an unknown hint if there is none. The saved context      |
+|                                    | waits for a hint of its own.                                               |
 +------------------------------------+----------------------------------------------------------------------------+
 | Two hints in one cycle, one        | The entry wakes once and is restored once. No error. For a record, one     |
 | engine, same tag                   | fetch.                                                                     |
