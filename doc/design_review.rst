@@ -281,8 +281,17 @@ The table gives each finding with its fix and the test or run that covers it.
 |      | If the lane's valid were ignored in    |          | and a hint for the same tag now gives  | eight partitions, no fetch or    |
 |      | the record compare, the record's fetch |          | the cycle from which such a hint finds | restore until each record's own  |
 |      | would start without a hint.            |          | the save, taken from the tag compare   | hint. Kills partition mutant 4.  |
-|      |                                        |          | of the latency table (interface,       | No case places a hint one or two |
-|      |                                        |          | section 10).                           | cycles before beat 0.            |
+|      |                                        |          | of the latency table (interface,       | The same run's task              |
+|      |                                        |          | section 10).                           | hint_one_and_two_before_save:    |
+|      |                                        |          |                                        | beat 0 at edge S into a free     |
+|      |                                        |          |                                        | entry and around a full store. A |
+|      |                                        |          |                                        | hint at S-1 restores the context |
+|      |                                        |          |                                        | without ERROR[N], through a      |
+|      |                                        |          |                                        | fetch after the write-around     |
+|      |                                        |          |                                        | when full. A hint at S-2 sets    |
+|      |                                        |          |                                        | ERROR[N], and the context waits  |
+|      |                                        |          |                                        | for its own hint. No run record  |
+|      |                                        |          |                                        | yet.                             |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 
 2 Protocol model findings

@@ -3037,6 +3037,138 @@ module csu_cluster_tb;
     check_registers("own hint end");
   endtask
 
+  // A save whose beat 0 is taken at edge S on an idle port, with a hint for
+  // its tag at S-1 or at S-2, into a free entry and then around a full
+  // store. The S-1 hint reaches its compare after the save is allocated and
+  // finds it. The S-2 hint is compared before that, so it is unknown and the
+  // context waits for a hint of its own. The bench books a hint only against
+  // a save whose beat 0 is already in, so the S-1 hint is booked here.
+  task automatic hint_one_and_two_before_save();
+    int          engines [2];
+    logic [23:0] tags    [2];
+    int          engine;
+    int          start;
+    int          fetch_place;
+    int          write_place;
+    int          fetches;
+    int          lead;
+    bit          full;
+    string       where;
+    string       route;
+    string       counted_from;
+    engines = '{2, 7};
+    for (int pass = 0; pass < 4; pass++) begin
+      lead = 1 + pass % 2;
+      full = pass >= 2;
+      if (pass == 2) begin
+        /* verilator unroll_disable */
+        for (int index = 0; index < 2; index++) begin
+          fill_store(engines[index], STORE_DEPTH - parked_in_store(engines[index]));
+        end
+        wait_quiet(2000, "store full for the early hints");
+      end
+      if (full) begin
+        where = $sformatf("hint at S-%0d, full store", lead);
+        route = "through cluster memory";
+      end else begin
+        where = $sformatf("hint at S-%0d, free entry", lead);
+        route = "from the SRAM";
+      end
+      if (lead == 1) begin
+        counted_from = "early";
+      end else begin
+        counted_from = "own";
+      end
+      clear_restore_logs();
+      request_log.delete();
+
+      // Beat 0 at edge S on both engines, each hint on its own lane
+      @(negedge core_clk);
+      start = cycle + 6;
+      for (int index = 0; index < 2; index++) begin
+        engine      = engines[index];
+        tags[index] = fresh_tag(engine);
+        save_context_with_gaps(engine, tags[index], 3'($urandom), start, 0, 0, 0, 0);
+        hint(engine, tags[index], (2 * index + pass) % LANE_COUNT, start - lead);
+      end
+      wait_cycles(start - cycle);
+      for (int index = 0; index < 2; index++) begin
+        engine = engines[index];
+        if (!has_context(engine, tags[index]) || board[key_of(engine, tags[index])].first_save_edge != start) begin
+          fail_and_stop($sformatf("%s: engine %0d did not take beat 0 at edge S on an idle save port", where, engine));
+        end
+        if (lead == 1 && !board[key_of(engine, tags[index])].hinted) begin
+          board[key_of(engine, tags[index])].hinted    = 1'b1;
+          board[key_of(engine, tags[index])].hint_edge = start - 1;
+          pending_restores[engine]++;
+          expected_errors[engine] = 1'b0;
+        end
+      end
+
+      // S-2: nothing moves until the context's own hint
+      if (lead == 2) begin
+        /* verilator unroll_disable */
+        for (int index = 0; index < 2; index++) begin
+          if (full) begin
+            wait_written(engines[index], tags[index], 400, where);
+          end
+        end
+        wait_cycles(60);
+        for (int index = 0; index < 2; index++) begin
+          engine = engines[index];
+          if (!has_context(engine, tags[index]) || board[key_of(engine, tags[index])].hinted) begin
+            fail($sformatf("%s: engine %0d tag %h left without a hint of its own", where, engine, tags[index]));
+          end
+          if (!expected_errors[engine]) begin
+            fail($sformatf("%s: bench did not book engine %0d's hint as unknown", where, engine));
+          end
+        end
+        foreach (request_log[index]) begin
+          if (!request_log[index].write) begin
+            fail($sformatf("%s: engine %0d fetched tag %h before its own hint", where, request_log[index].engine,
+                           request_log[index].tag));
+          end
+        end
+        expect_errors(expected_errors, {where, ", unknown hint"});
+        for (int index = 0; index < 2; index++) begin
+          hint(engines[index], tags[index], -1, -1);
+        end
+      end
+
+      // The context comes back once, from the SRAM or through cluster memory
+      /* verilator unroll_disable */
+      for (int index = 0; index < 2; index++) begin
+        engine = engines[index];
+        wait_engine_idle(engine, 400, where);
+        if (restored_how(engine, tags[index]) != int'(full)) begin
+          fail($sformatf("%s: engine %0d tag %h was not restored %s", where, engine, tags[index], route));
+        end
+        fetches     = 0;
+        fetch_place = -1;
+        write_place = -1;
+        foreach (request_log[place]) begin
+          if (request_log[place].engine == engine && request_log[place].tag == tags[index]) begin
+            if (!request_log[place].write) begin
+              fetches++;
+              fetch_place = place;
+            end else if (request_log[place].beat == 3) begin
+              write_place = place;
+            end
+          end
+        end
+        if (fetches != int'(full) || fetch_place < write_place || (full && write_place < 0)) begin
+          fail($sformatf("%s: engine %0d sent %0d fetches for tag %h, the last at place %0d, its write-around's beat 3 at %0d",
+                         where, engine, fetches, tags[index], fetch_place, write_place));
+        end
+        $display("%s, engine %0d: restored %s %0d cycles after the %s hint", where, engine, route,
+                 latency_of(engine, tags[index]), counted_from);
+      end
+      expect_errors(expected_errors, {where, ", after the restore"});
+    end
+    hint_all_engines(4000, "early hints end");
+    check_registers("early hints end");
+  endtask
+
   task automatic test_overflow();
     logic [23:0] tag;
     logic [23:0] held_tag;
@@ -3174,6 +3306,7 @@ module csu_cluster_tb;
     check_registers("limits");
     hint_all_engines(4000, "limits end");
     record_waits_for_own_hint();
+    hint_one_and_two_before_save();
     all_engines_around();
     fetch_ahead_on_every_record();
     check_registers("overflow end");
