@@ -8,9 +8,10 @@ source [setting TECH_SETUP build/tech/asap7.tcl]
 set build_dir [setting BUILD_DIR build/csu_cluster]
 set views [setting PARTITION_VIEWS build/csu_partition/views]
 
-# Detailed routing takes four threads whatever make passes, so that its
-# run time and memory compare from run to run on the shared machine.
-set_thread_count 4
+# Detailed routing takes a thread count of its own, four unless
+# ROUTE_THREADS says otherwise, whatever make passes, so that a route
+# repeats exactly.
+set_thread_count [setting ROUTE_THREADS 4]
 
 # ============================================================================
 # Design and constraints
