@@ -126,6 +126,7 @@ foreach iterm $sram_pins {
 # estimate within 60 ps at SS (partition 11). A register more than 30 um
 # from its leaf buffer gets a buffer of its own beside it.
 set stray_limit [ord::microns_to_dbu 30]
+set group_limit [ord::microns_to_dbu 20]
 set stray_master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
 set strays 0
 foreach inst [$block getInsts] {
@@ -148,26 +149,54 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $far {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+  # Strays of one leaf can lie apart, so each buffer takes those within
+  # 20 um of the farthest one left. One buffer at the centroid of all the
+  # strays of a leaf left a register 86 um from it (partition 12).
+  while {[llength $far] > 0} {
+    set seed [lindex $far 0]
+    set seed_distance -1
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $seed_distance} {
+        set seed $iterm
+        set seed_distance $distance
+      }
+    }
+    lassign [[$seed getInst] getLocation] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_limit} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $stray_master stray_clock_buffer_$strays]
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $leaf_net
+    set net [odb::dbNet_create $block stray_clock_$strays]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    utl::info FLW 312 "[llength $group] registers of [$leaf_net getName] moved to stray_clock_$strays"
+    incr strays
   }
-  set buffer [odb::dbInst_create $block $stray_master stray_clock_buffer_$strays]
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $leaf_net
-  set net [odb::dbNet_create $block stray_clock_$strays]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  utl::info FLW 312 "[llength $far] registers of [$leaf_net getName] moved to stray_clock_$strays"
-  incr strays
 }
 detailed_placement
 
