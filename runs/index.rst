@@ -28,6 +28,7 @@ unchecked.
    partition-09  partition  GDS, no ECO          -168.9    -464   -0.1       0         0       8,096       ``partition-09-slvt-tree.rst``
    partition-10  partition  GDS, no ECO          +26.1     0      +4.2       0         0       8,133       ``partition-10-rc-scan.rst``
    partition-11  partition  GDS, no ECO          +6.8      0      +6.4       0         0       8,157       ``partition-11-slew-margin.rst``
+   partition-12  partition  GDS (make)           +15.4     0      +7.3       0         0       8,160       ``partition-12-stray-buffers.rst``
    cluster-01    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-01-polygon.rst``
    cluster-02    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-02-mesh.rst``
    cluster-03    top        placement            +20.8     0      n/a        n/a       n/a     n/a         ``cluster-03-place.rst``
@@ -86,6 +87,9 @@ Notes on the table:
   database that the finishing stage wrote from the detailed route, outside
   make, because its ECO was stopped unfinished. Its DRC count is the
   router's own, and signoff's drc check passes.
+* partition-12's timing is that of the whole ``signoff run`` on make's own
+  final database, the first that the ECO stage passed (nothing to repair).
+  Its DRC count is the router's own, and signoff's drc check passes.
 * cluster-13's figures are those of its global route after one repair
   round, on views of partition 10's routed database. Its detailed route was
   still running when the record was written.
