@@ -10,14 +10,16 @@ patience = 4
 # ============================================================================
 # A partial run on an earlier stage names its database with -D odb=PATH,
 # and the partition views that it was built with by -D partition_views=DIR.
+# A run on another build names its GDS with -D gds=PATH.
 [vars]
 odb             = "build/csu_cluster/6_final.odb"
+gds             = "build/csu_cluster/6_final.gds"
 partition_views = "build/csu_partition/views"
 
 [files]
 synth = "build/csu_cluster/1_synth.v"
 odb   = "$odb"
-gds   = "build/csu_cluster/6_final.gds"
+gds   = "$gds"
 
 [[macro]]
 name = "fakeram_256x64"

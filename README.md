@@ -26,17 +26,17 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 17, top 28 and 19 | `signoff run --only lock,design,bench,mutants` (bench-02) | b88395d |
 | Partition cells | about 27,000 | 30,510 synthesized at 32 contexts | synth-01 | 5b0619f |
 | Top's own cells | about 15,500 | 18,503 synthesized | cluster-10 | 5b0619f |
-| Partition setup at SS, 5% OCV, extracted | met | +6.8 ps (`signoff` slack, on the database routed without ECO) | partition-11 | b88395d |
-| Partition hold at FF, extracted | met | +6.4 ps (`signoff` slack, same database) | partition-11 | b88395d |
-| Partition slew at every corner | at most 320 ps | no pin over at any corner (`signoff` electrical, no ECO) | partition-11 | b88395d |
-| Partition clock edge at TT | at most 60 ps | 8 of 5,226 register clock pins over, worst 87.5 ps on a register 86 um from its leaf buffer (`signoff` clocks) | partition-11 | b88395d |
-| Partition routing | no violation | 0 router violations after 11 passes, `signoff` routing and drc pass | partition-11 | b88395d |
-| Partition utilization | 53% at the start | 53.4% at floorplan, 55% placed, 58.3% routed | partition-11 | 058bc2e |
-| SLVT share of cells | at most 28% | 2.5% of the partition (849 of 34,378) | partition-11 (`make check-layout-partition`) | 058bc2e |
-| Layer R and C before routing against extraction | within 5% a layer | M2 to M5 and the clock wire within 3.5% | partition-11 (`make check-layout-partition`) | 058bc2e |
-| Partition clock insertion at SS | 250 ps | 278.6 ps mean (238.6 to 308.5), extracted after detailed route | partition-11 | 058bc2e |
-| Static IR drop, partition | 0.4% | 0.303% (`signoff` ir, database routed without ECO) | partition-11 | b88395d |
-| Static IR drop, top | 1.6% | 1.36% VDD, 1.26% VSS (estimate on the placed top, interim partition views) | cluster-11 (`tools/ir_estimate.py`) | 72fb566 |
+| Partition setup at SS, 5% OCV, extracted | met | +15.4 ps (`signoff` slack, make's final database) | partition-12 | 3544486 |
+| Partition hold at FF, extracted | met | +7.3 ps (`signoff` slack, same database) | partition-12 | 3544486 |
+| Partition slew at every corner | at most 320 ps | no pin over at any corner (`signoff` electrical) | partition-12 | 3544486 |
+| Partition clock edge at TT | at most 60 ps | 10 of 5,226 register clock pins over, worst 101.25 ps on a register 103 um from its stray buffer (`signoff` clocks); the grouped stray buffers of f667e23 are not yet routed | partition-12 | 3544486 |
+| Partition routing | no violation | 0 router violations after 22 passes, `signoff` routing and drc pass | partition-12 | 3544486 |
+| Partition utilization | 53% at the start | 53.4% at floorplan, 55% placed, 58.3% routed | partition-12 (`make check-layout-partition`) | 3544486 |
+| SLVT share of cells | at most 28% | 2.6% of the partition (900 of 34,381) | partition-12 (`make check-layout-partition`) | 3544486 |
+| Layer R and C before routing against extraction | within 5% a layer | M2 to M5 and the clock wire within 2.7% | partition-12 (`make check-layout-partition`) | 3544486 |
+| Partition clock insertion at SS | 250 ps | 278.5 ps mean (239.9 to 351.8), extracted after detailed route | partition-12 | 3544486 |
+| Static IR drop, partition | 0.4% | 0.30% (`signoff` ir, make's final database) | partition-12 | 3544486 |
+| Static IR drop, top | 1.6% | 1.353% VDD, 1.254% VSS (estimate on the placed top, routed partition 11 views) | cluster-14 (`make check-ir-estimate`) | 3544486 |
 | Top placed setup at SS | no worse than -55 ps | -3.3 ps (TNS -24.3 ps) at the eight engine restore_ready inputs, ideal clocks, on the routed partition 10 views | cluster-13 | 2d8391d |
 | Top global route | no overflow | no overflow after 19 extra iterations; after one repair round -13.6 ps SS and +0.2 ps FF hold, on the routed partition 10 views | cluster-13 | 2d8391d |
 
