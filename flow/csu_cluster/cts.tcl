@@ -79,13 +79,16 @@ clock_tree_synthesis \
 # leaf buffer beside each partition's pin. Column 3 is reached past the
 # notch's west face, in the half of the spine beside its partition. Buffers
 # stand about 100 um apart on the estimated clock wire.
+# A net named like an instance makes its SPEF nodes (name:index) read as
+# that instance's pins, and the reader drops them (STA-1652), so every net
+# of this tree takes the clknet_ prefix.
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
