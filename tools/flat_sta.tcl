@@ -206,7 +206,7 @@ set hold_buffers [get_cells -quiet hold*]
 puts $report "count               [llength $hold_buffers]"
 set masters {}
 foreach cell $hold_buffers {
-  dict incr masters [get_property [get_property $cell ref_cell] name]
+  dict incr masters [get_property $cell ref_name]
 }
 foreach master [lsort [dict keys $masters]] {
   puts $report "cell                $master [dict get $masters $master]"

@@ -12,6 +12,8 @@ cluster memory and holds the APB registers.
 
 ![Partition as routed](runs/partition-route.png)
 
+![Top as routed, run cluster-14](runs/cluster-route.png)
+
 ## Targets and results
 
 The table gives each target of the specification against the latest
@@ -37,26 +39,23 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Partition clock insertion at SS | 250 ps | 278.5 ps mean (239.9 to 351.8), extracted after detailed route | partition-12 | 3544486 |
 | Static IR drop, partition | 0.4% | 0.30% (`signoff` ir, make's final database) | partition-12 | 3544486 |
 | Static IR drop, top | 1.6% | 1.353% VDD, 1.254% VSS (estimate on the placed top, routed partition 11 views) | cluster-14 (`make check-ir-estimate`) | 3544486 |
-| Top placed setup at SS | no worse than -55 ps | -3.3 ps (TNS -24.3 ps) at the eight engine restore_ready inputs, ideal clocks, on the routed partition 10 views | cluster-13 | 2d8391d |
-| Top global route | no overflow | no overflow after 19 extra iterations; after one repair round -13.6 ps SS and +0.2 ps FF hold, on the routed partition 10 views | cluster-13 | 2d8391d |
+| Top placed setup at SS | no worse than -55 ps | -11.3 ps (TNS -90.2 ps) at the eight engine restore_ready inputs, ideal clocks, on the routed partition 11 views | cluster-14 | 3544486 |
+| Top global route | no overflow | no overflow after 12 extra iterations; after one repair round -9.9 ps SS and +2.3 ps FF hold | cluster-14 | 3544486 |
+| Top routing | no violation | 2 router violations (M2, M4 spacing) after 8 passes, outside make | cluster-14 | 2f62f9d |
+| Top setup at SS and hold at FF, extracted | met | -3.3 ps SS (1 endpoint, `cluster_request_ready`) and -11.7 ps FF (32 partition 3 save inputs), `signoff` slack, no ECO | cluster-14 | 214e18a |
+| Top slew at every corner | at most 320 ps | 56 pins over at SS (worst 441.9 ps), 3 at TT (`signoff` electrical) | cluster-14 | 214e18a |
 
-The design is not signed off. The partition is routed with no router
-violation in 11 passes, with the layer RC that the flow estimates with
-within 3.5% of extraction (run partition-11). Repair before routing now
-aims 40% under the slew limit, which cleared every slew miss of
-partition 10. Its ECO was stopped unfinished in its router, so the
-finishing stage wrote the GDS from the detailed route, outside make, and
-the whole `signoff run` judged that database. Slack, electrical, DRC, LVS,
-IR and gate-level simulation pass. Clocks fails at 8 register clock pins
-over the 60 ps edge at TT, all on registers placed far from their leaf
-buffer, which the tree stage now buffers on their own (not yet routed),
-and record fails because `runs/signoff.csv` has no row for a database that
-is not the flow's final one. Each stands in `signoff/pending`. The top's
-flow now repairs and legalizes at global route and reaches no overflow
-with -13.6 ps SS and +0.2 ps FF on the routed partition's views (run
-cluster-13), but its detailed route had not finished, so the top has no
-GDS, views or sign-off run, and `make signoff` has not run from a clean
-checkout.
+The design is not signed off. Make now builds the partition to GDS and
+views, and its whole `signoff run` (run partition-12) passes slack,
+electrical, DRC, LVS, IR and gate-level simulation, with its figures in
+`runs/signoff.csv`. Clocks stays open at 10 register clock pins over the
+60 ps edge at TT, on registers that one shared stray buffer left far from
+their clock driver. The tree stage now groups such strays (commit f667e23,
+not yet routed). The top has been routed once, outside make and with two
+router violations left (run cluster-14). A partial `signoff run` of that
+top, without DRC, fails on 3.3 ps of setup, 11.7 ps of hold at partition
+3's save inputs and 56 slew misses at SS. `make signoff` has not run from a
+clean checkout. Every miss stands in `signoff/pending`.
 
 RTL freeze is declared at commit 5b0619f. The RTL has not changed since, and
 coverage runs in CI from that commit on. A later RTL change needs a reason
@@ -119,6 +118,6 @@ content of its inputs changes.
 | `mk/` | make rules of the top's later stages, the own checks, coverage, hand-off and sign-off |
 | `signoff/` | sign-off configurations, locked limits, partition budgets, pending list |
 | `doc/` | specification, interface and design review |
-| `runs/` | table of runs and the record of each run that decided something |
+| `runs/` | table of runs, the record of each run that decided something, and `signoff.csv`, written by `signoff run --record` |
 | `tools/` | stage stamps, scan shift, reset, flat timing, layout and IR checks |
 | `tests/cases/` | the failing cases that each own check must reject |
