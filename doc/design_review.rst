@@ -105,45 +105,59 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | with 16 write-arounds            |
 |      |                                        |          |                                        | outstanding.                     |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
-| R9   | No clock-latency budget between the    | serious  | The partition's clock pin is on its    | Run partition-11, routed and     |
+| R9   | No clock-latency budget between the    | serious  | The partition's clock pin is on its    | Run partition-12, make-built and |
 |      | levels. Partition registers lag the    |          | inner edge. The top's tree reaches     | extracted: mean register clock   |
-|      | spine by about 85 to 300 ps, and by 50 |          | each partition pin earlier by the      | arrival 278.6 ps at SS (238.6 to |
-|      | ps more with the clock pin on the      |          | routed partition's measured insertion  | 308.5 ps) and 180.8 ps at FF,    |
-|      | outer edge, which needs thousands of   |          | (target 250 ps at SS), and a 25 ps     | against the 250 ps target        |
-|      | hold buffers on the fill paths and     |          | skew allowance enters the partition's  | (pending list). Run cluster-13:  |
-|      | costs setup on the spill paths.        |          | port budgets.                          | on the routed partition 10 views |
-|      |                                        |          |                                        | the top's tree reached the       |
-|      |                                        |          |                                        | partition pins within -5.3 ps of |
-|      |                                        |          |                                        | the views' insertion at SS and   |
-|      |                                        |          |                                        | -25.6 ps at FF, but at global    |
-|      |                                        |          |                                        | route column 3's partition pins  |
-|      |                                        |          |                                        | came 45 to 61 ps late. Flat      |
-|      |                                        |          |                                        | timing across the levels has run |
-|      |                                        |          |                                        | only as an estimate with ideal   |
-|      |                                        |          |                                        | clocks, and the routed top does  |
-|      |                                        |          |                                        | not exist yet.                   |
+|      | spine by about 85 to 300 ps, and by 50 |          | each partition pin earlier by the      | arrival 278.5 ps at SS (239.9 to |
+|      | ps more with the clock pin on the      |          | routed partition's measured insertion  | 351.8 ps), against the 250 ps    |
+|      | outer edge, which needs thousands of   |          | (target 250 ps at SS), and a 25 ps     | target (pending list). Run       |
+|      | hold buffers on the fill paths and     |          | skew allowance enters the partition's  | cluster-14, routed and           |
+|      | costs setup on the spill paths.        |          | port budgets.                          | extracted: the top's tree        |
+|      |                                        |          |                                        | reaches the partition pins at    |
+|      |                                        |          |                                        | 301.4 to 348.4 ps at SS, column  |
+|      |                                        |          |                                        | 3 latest because its branch      |
+|      |                                        |          |                                        | detours over the east partitions |
+|      |                                        |          |                                        | on M6. Partition registers lag   |
+|      |                                        |          |                                        | the top's by +42.1 to +89.1 ps   |
+|      |                                        |          |                                        | at SS against the 25 ps          |
+|      |                                        |          |                                        | allowance, and 32 save inputs of |
+|      |                                        |          |                                        | partition 3 miss hold by up to   |
+|      |                                        |          |                                        | 11.7 ps at FF. The top holds     |
+|      |                                        |          |                                        | 2,342 hold cells (HB4xp67). Flat |
+|      |                                        |          |                                        | timing at SS on the routed       |
+|      |                                        |          |                                        | netlists reads spine to          |
+|      |                                        |          |                                        | partition setup +72.0 ps and     |
+|      |                                        |          |                                        | hold +92.3 ps, and partition to  |
+|      |                                        |          |                                        | spine setup +316.6 ps and hold   |
+|      |                                        |          |                                        | +13.3 ps, but 2,776 drivers      |
+|      |                                        |          |                                        | carry no parasitics, so the      |
+|      |                                        |          |                                        | check fails (pending list).      |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
-| R10  | Four 3 mW SRAMs in 130 × 42 um draw    | serious  | The split is 0.4% in the partition and | Run partition-10: signoff ir on  |
-|      | about 2.2 W/mm², which scaled from the |          | 1.6% in the top. The top's M8 and M9   | the database routed without ECO  |
-|      | kit's notes gives about 1.8% drop in   |          | mesh is sized over the SRAM bands, and | gives 0.303% on VDD and 0.296%   |
-|      | the top against a 1.5% share           |          | the top's analysis draws current where | on VSS against 0.4%. The top:    |
-|      | (estimate).                            |          | it is drawn.                           | with the bump rows of cluster    |
-|      |                                        |          |                                        | 11, the static estimate on the   |
-|      |                                        |          |                                        | placed top gives 1.36% on VDD    |
-|      |                                        |          |                                        | and 1.26% on VSS against 1.6%    |
-|      |                                        |          |                                        | (estimate, interim partition     |
-|      |                                        |          |                                        | views). Sign-off IR of the top:  |
-|      |                                        |          |                                        | not run, the top is not routed.  |
+| R10  | Four 3 mW SRAMs in 130 × 42 um draw    | serious  | The split is 0.4% in the partition and | Run partition-12: signoff ir on  |
+|      | about 2.2 W/mm², which scaled from the |          | 1.6% in the top. The top's M8 and M9   | make's final database gives      |
+|      | kit's notes gives about 1.8% drop in   |          | mesh is sized over the SRAM bands, and | 0.30% on VDD against 0.4%. Run   |
+|      | the top against a 1.5% share           |          | the top's analysis draws current where | cluster-14: the static estimate  |
+|      | (estimate).                            |          | it is drawn.                           | on the placed top, with the      |
+|      |                                        |          |                                        | routed partition 11 views, gives |
+|      |                                        |          |                                        | 1.353% on VDD and 1.254% on VSS  |
+|      |                                        |          |                                        | against 1.6% (estimate), but     |
+|      |                                        |          |                                        | signoff ir on the routed top     |
+|      |                                        |          |                                        | gives 1.996% on VDD (worst at    |
+|      |                                        |          |                                        | partition 4) and 2.713% on VSS   |
+|      |                                        |          |                                        | (worst at partition 7). The      |
+|      |                                        |          |                                        | estimate reads low, and the      |
+|      |                                        |          |                                        | top's grid misses its share      |
+|      |                                        |          |                                        | (pending list).                  |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
-| R11  | Both SRAM pairs opened into 10 um      | serious  | Banks 1 and 2 face the centre gap,     | Run partition-11: global route   |
-|      | channels behind the banks. 278 nets a  |          | banks 0 and 3 face side channels with  | without overflow at 44.9% of the |
+| R11  | Both SRAM pairs opened into 10 um      | serious  | Banks 1 and 2 face the centre gap,     | Run partition-12: global route   |
+|      | channels behind the banks. 278 nets a  |          | banks 0 and 3 face side channels with  | without overflow at 45.0% of the |
 |      | channel, with hold buffers, left       |          | rows behind soft blockages, and the    | M2 to M5 tracks, with the        |
 |      | through a 10 um mouth at about 82% of  |          | engine pins sit over the gap.          | congestion map in                |
 |      | its tracks, and every refill bit       |          |                                        | runs/partition-congestion.png    |
 |      | turned back on itself.                 |          |                                        | (densest over the centre gap).   |
 |      |                                        |          |                                        | Detailed route converged to no   |
-|      |                                        |          |                                        | violation in 11 passes, and      |
-|      |                                        |          |                                        | signoff routing and drc pass.    |
+|      |                                        |          |                                        | violation in 22 passes on 8      |
+|      |                                        |          |                                        | threads, and signoff routing and |
+|      |                                        |          |                                        | drc pass.                        |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | R12  | ``cluster_request_ready`` cannot cross | serious  | An output queue at the west edge with  | backpressure run (run bench-01): |
 |      | the spine in one cycle. With 600 ps of |          | credit-based grants, so that ready     | ready dropped in the middle of a |
@@ -157,8 +171,13 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | (+143.7 ps at SS before wires),  |
 |      |                                        |          |                                        | so the credit now returns from a |
 |      |                                        |          |                                        | register beside the queue, and   |
-|      |                                        |          |                                        | the bench passes. Top STA on a   |
-|      |                                        |          |                                        | routed top: not run.             |
+|      |                                        |          |                                        | the bench passes. Run            |
+|      |                                        |          |                                        | cluster-14, routed and           |
+|      |                                        |          |                                        | extracted: ready into the clock  |
+|      |                                        |          |                                        | gate of request queue entry 1 is |
+|      |                                        |          |                                        | the top's one setup miss, -3.3   |
+|      |                                        |          |                                        | ps at SS in signoff slack        |
+|      |                                        |          |                                        | (pending list).                  |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | R13  | With a 140 um column pitch the         | minor    | Partition width plus channel is a      | runs partition-01 and            |
 |      | partition origins fall 8 to 40 nm off  |          | multiple of 1.728 um, and vertical     | partition-03: width 129.924 um   |

@@ -147,7 +147,71 @@ views and GDS (whose LEF abstract is the same file as partition 11's), and
 found no antenna violation. With partition 12's views the final timing
 reads -15.5 ps at SS and -7.3 ps at FF (TNS -19.1 ps). The ECO was run
 beside it on the same database, with sizing only for setup. It resized
-8 cells, added 36 hold cells and routed 127 nets again.
+8 cells, added 36 hold cells and routed 127 nets again, but its router's
+first pass over the whole top ended at 993 violations after about 35
+minutes, and it was stopped. As in partitions 10 and 11, the router
+leaves hundreds of violations on a routed database after a small repair,
+and why was not traced.
+
+Sign-off
+--------
+
+``signoff run signoff/csu_cluster.toml -j 6 -D
+odb=build/h-cluster4/6_final.odb -D gds=build/h-cluster4/6_final.gds``
+with every check but drc, gatesim and the function group (``--only``)
+took 39 minutes::
+
+    figures: synth_cells=18495 cell_area_um2=4569.3 wire_length_um=7.5401e+05
+             power_mw=241.83 setup_slack_ns=-0.003321 hold_slack_ns=-0.011711
+    SIGNOFF FAIL csu_cluster (not signed off): 16 passed; failed: routing, ir,
+    slack, clocks, electrical, levels
+
+Equivalence, the RTL match, structure, crossings, LVS, parasitics, power,
+corners, sdc, constrained and exceptions pass. The misses, each now a row
+of the pending list:
+
+.. table:: Misses of cluster 14's partial sign-off
+
+   ==========  ====================================================================
+   Check       Figure
+   ==========  ====================================================================
+   slack       setup -3.3 ps at SS (R12's path), hold -11.7 ps at FF on 32 inputs
+   electrical  56 slew pins over 320 ps at SS (worst 441.9 ps), 3 at TT
+   clocks      8 of 5,791 register clock pins over 60 ps at TT, worst 122.15 ps
+   ir          1.996% on VDD and 2.713% on VSS against 1.6%
+   routing     the router's two spacing violations
+   levels      the partition's whole run did not pass
+   ==========  ====================================================================
+
+The 32 hold misses are ``engine3_save_data`` inputs of partition 3, whose
+clock pin is the latest. The static IR estimate of the placed floorplan
+read 1.353% and 1.254%, so it reads low by 0.6 to 1.5 points, and the
+worst drops sit over partitions 4 and 7.
+
+Flat timing and layout check
+----------------------------
+
+``make check-flat-sta`` with the top's final netlist and SPEF of this run
+and make's partition 12 failed its truncated case as it must. Its first
+run stopped on the hold-cell count (``ref_cell`` is not a property in this
+OpenSTA), which ``tools/flat_sta.tcl`` now reads as ``ref_name``. At SS the
+flat timing reads setup -3.7 ps on two endpoints from
+``cluster_request_ready`` and hold +13.3 ps, spine to partition setup
++72.0 ps and hold +92.3 ps, and partition to spine setup +316.6 ps and
+hold +13.3 ps, with 2,342 HB4xp67 hold cells in the top. The check fails
+on its own parasitics test as well: 2,776 drivers have no parasitics and
+9,192 only part, so these figures are not a clean flat sign-off.
+
+``make check-layout-cluster`` on this run's databases found 75.7%
+utilization (no bounds are written for the top), 2.3% SLVT in the top and
+2.6% over the cluster, and register arrivals of 482.0 to 587.8 ps at SS.
+It fails on the residual skew of every partition (+42.1 to +89.1 ps at
+SS against 25 ps, worst at partition 3) and on the layer RC of M2 (C
++9.6%), M5 (C -11.9%), M6 (C -15.6%) and the clock wire (R +8.5%), since
+the top estimates with the partition's fitted values. Margins were
+written from this run's medians (76, 15 and 8 ps), after which the mean
+errors are 31.6, 11.4 and 6.9 ps against 40 ps. They were fitted on the
+run they are judged on, so only the next run tests them.
 
 Static IR estimate
 ------------------
@@ -163,3 +227,14 @@ both grids::
 
 Logic power is vectorless and the SRAM view is typical-only, so these
 figures are estimates.
+
+Not checked
+-----------
+
+The top's DRC, gate-level simulation and mutants on the routed netlist
+were not run. The fast corner of flat timing had not finished when this
+record was written. The grouped stray buffers of the partition (commit
+f667e23) and the top's renamed partition clock nets (commit 214e18a) were
+not rebuilt through make, and ``make cluster-route`` has not run. Column
+3's late partition clock was not fixed, and routing the partition tree
+with real wires at the end of the clock-tree stage was not tried.

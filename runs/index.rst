@@ -42,6 +42,7 @@ unchecked.
    cluster-11    top        clock tree           -1.9      -1.9   +10.7      n/a       n/a     n/a         ``cluster-11-split-budgets.rst``
    cluster-12    top        global route (stop)  -55.8     -118   -78.3      0         n/a     n/a         ``cluster-12-interim-grt.rst``
    cluster-13    top        global route         -13.6     -29    +0.2       0         n/a     4,595       ``cluster-13-repair-legalize.rst``
+   cluster-14    top        GDS (outside make)   -3.3      -3.3   -11.7      0         2       4,569       ``cluster-14-partition11-views.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:
@@ -93,6 +94,9 @@ Notes on the table:
 * cluster-13's figures are those of its global route after one repair
   round, on views of partition 10's routed database. Its detailed route was
   still running when the record was written.
+* cluster-14's timing is that of a partial ``signoff run`` (no drc) on the
+  top routed and finished outside make, with two router violations left
+  and no ECO. Its area is signoff's cell area of the top's own cells.
 * cluster-07 and cluster-08 ran on partition views written, with the
   tree's insertion propagated, from the clock-tree database of a
   clean-checkout build made before partition 07 (LVT tree). cluster-09's overflow is that of the first global

@@ -101,6 +101,6 @@ Not checked
 -----------
 
 The grouped stray buffers are not routed or signed off. The ECO stage's
-sizing-only repair did not run, because nothing failed. The partition
-views of this run have not been used by a top (cluster 14 ran on
-partition 11's views, whose LEF abstract is the same file).
+sizing-only repair did not run, because nothing failed. Cluster 14 was
+built on partition 11's views and finished on this run's views and GDS,
+whose LEF abstract is the same file.
