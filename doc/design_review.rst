@@ -123,14 +123,14 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | partition 3 miss hold by up to   |
 |      |                                        |          |                                        | 11.7 ps at FF. The top holds     |
 |      |                                        |          |                                        | 2,342 hold cells (HB4xp67). Flat |
-|      |                                        |          |                                        | timing at SS on the routed       |
-|      |                                        |          |                                        | netlists reads spine to          |
-|      |                                        |          |                                        | partition setup +72.0 ps and     |
-|      |                                        |          |                                        | hold +92.3 ps, and partition to  |
-|      |                                        |          |                                        | spine setup +316.6 ps and hold   |
-|      |                                        |          |                                        | +13.3 ps, but 2,776 drivers      |
-|      |                                        |          |                                        | carry no parasitics, so the      |
-|      |                                        |          |                                        | check fails (pending list).      |
+|      |                                        |          |                                        | timing on the routed netlists    |
+|      |                                        |          |                                        | reads spine to partition setup   |
+|      |                                        |          |                                        | +72.0 ps at SS and hold +14.9 ps |
+|      |                                        |          |                                        | at FF, and partition to spine    |
+|      |                                        |          |                                        | setup +316.6 ps and hold -1.4 ps |
+|      |                                        |          |                                        | at FF, but 2,776 drivers carry   |
+|      |                                        |          |                                        | no parasitics, so the check      |
+|      |                                        |          |                                        | fails (pending list).            |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | R10  | Four 3 mW SRAMs in 130 × 42 um draw    | serious  | The split is 0.4% in the partition and | Run partition-12: signoff ir on  |
 |      | about 2.2 W/mm², which scaled from the |          | 1.6% in the top. The top's M8 and M9   | make's final database gives      |

@@ -198,7 +198,9 @@ OpenSTA), which ``tools/flat_sta.tcl`` now reads as ``ref_name``. At SS the
 flat timing reads setup -3.7 ps on two endpoints from
 ``cluster_request_ready`` and hold +13.3 ps, spine to partition setup
 +72.0 ps and hold +92.3 ps, and partition to spine setup +316.6 ps and
-hold +13.3 ps, with 2,342 HB4xp67 hold cells in the top. The check fails
+hold +13.3 ps, with 2,342 HB4xp67 hold cells in the top. At FF it reads
+hold -3.8 ps on 7 endpoints, partition to spine -1.4 ps and spine to
+partition +14.9 ps. The check fails
 on its own parasitics test as well: 2,776 drivers have no parasitics and
 9,192 only part, so these figures are not a clean flat sign-off.
 
@@ -232,8 +234,7 @@ Not checked
 -----------
 
 The top's DRC, gate-level simulation and mutants on the routed netlist
-were not run. The fast corner of flat timing had not finished when this
-record was written. The grouped stray buffers of the partition (commit
+were not run. The grouped stray buffers of the partition (commit
 f667e23) and the top's renamed partition clock nets (commit 214e18a) were
 not rebuilt through make, and ``make cluster-route`` has not run. Column
 3's late partition clock was not fixed, and routing the partition tree
