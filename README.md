@@ -38,7 +38,7 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Layer R and C before routing against extraction | within 5% a layer | M2 to M5 and the clock wire within 2.7% | partition-12 (`make check-layout-partition`) | 3544486 |
 | Partition clock insertion at SS | 250 ps | 278.5 ps mean (239.9 to 351.8), extracted after detailed route | partition-12 | 3544486 |
 | Static IR drop, partition | 0.4% | 0.30% (`signoff` ir, make's final database) | partition-12 | 3544486 |
-| Static IR drop, top | 1.6% | 1.353% VDD, 1.254% VSS (estimate on the placed top, routed partition 11 views) | cluster-14 (`make check-ir-estimate`) | 3544486 |
+| Static IR drop, top | 1.6% | 1.996% VDD, 2.713% VSS (`signoff` ir on the routed top); the estimate on the placed top read 1.353% and 1.254% (`make check-ir-estimate`) | cluster-14 | 214e18a |
 | Top placed setup at SS | no worse than -55 ps | -11.3 ps (TNS -90.2 ps) at the eight engine restore_ready inputs, ideal clocks, on the routed partition 11 views | cluster-14 | 3544486 |
 | Top global route | no overflow | no overflow after 12 extra iterations; after one repair round -9.9 ps SS and +2.3 ps FF hold | cluster-14 | 3544486 |
 | Top routing | no violation | 2 router violations (M2, M4 spacing) after 8 passes, outside make | cluster-14 | 2f62f9d |
