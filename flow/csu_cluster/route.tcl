@@ -27,13 +27,14 @@ set_propagated_clock [all_clocks]
 # ============================================================================
 # Detailed route
 # ============================================================================
-# The router held at 2 or 3 violations from its eighth pass (clusters 14
-# and 15), and each later pass took about 2 minutes, so it stops at 20.
+# The router's own limit of 64 passes stands. On cluster 15 it held at 3
+# violations from its 8th pass and reached none in its 32nd; passes 8 to 32
+# took about 15 of its 146 minutes on 6 threads.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $build_dir/6_2_route.drc.rpt \
   -drc_report_iter_step 4 \
-  -droute_end_iter [setting ROUTE_ITERATIONS 20] \
+  -droute_end_iter [setting ROUTE_ITERATIONS 64] \
   -verbose 1
 
 # Extraction drops the router's patches, so the database goes first.
