@@ -120,8 +120,9 @@ $(PARTITION)/6_3_eco.stamp: $(PARTITION)/6_2_route.odb flow/csu_partition/eco.tc
                             flow/common/backend.tcl flow/common/vt_swap.tcl constraints/csu_partition_func.sdc FORCE
 	$(STAMP)
 
-$(PARTITION)/6_final.odb: $(PARTITION)/6_final.stamp
+$(PARTITION)/6_final.odb $(PARTITION)/6_final.gds &: $(PARTITION)/6_final.stamp
 	$(OPENROAD) flow/csu_partition/finish.tcl
+	test -f $(PARTITION)/6_final.gds
 
 $(PARTITION)/6_final.stamp: $(PARTITION)/6_3_eco.odb flow/csu_partition/finish.tcl $(STAGE_COMMON) \
                             flow/common/backend.tcl FORCE
