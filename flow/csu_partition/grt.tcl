@@ -63,6 +63,19 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# A last electrical round. The hold buffers, sizing, legalization and
+# rerouting of the rounds above left 30 nets under the 40% slew margin on
+# partition 13's global route; one, a BUFx5 75 um from its 16 loads, read
+# 285 ps here and 362 ps at sign-off. Hold is repaired again after it.
+global_route -start_incremental
+repair_design -slew_margin 40 -cap_margin 10
+repair_hold $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report \
+  -congestion_iterations 100
+estimate_parasitics -global_routing
+report_corner_slack "electrical"
+
 check_placement -verbose
 global_connect
 check_supply_pins
