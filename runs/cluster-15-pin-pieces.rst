@@ -27,7 +27,7 @@ stage's figures from its own report, against cluster 14.
    Clock tree       +2.7 SS, +0.3 FF       +1.7 SS, +11.4 FF
    Global route     -9.9 SS, +2.3 FF       -3.2 SS, +1.3 FF
    Tree hold cells  2,585                  1,615
-   Detailed route   2 left after 8 passes  3 left after 17 passes
+   Detailed route   2 left after 8 passes  none after 32 passes
    ===============  =====================  ======================
 
 Global route used 12.17% of the resources with no overflow, and its repair
@@ -59,14 +59,31 @@ global route, against 35 ps without it, but one partition input ended at
 Detailed route
 --------------
 
-The router ran 17 passes in 146 minutes on 6 threads (12.8 CPU hours)
-and held at 3 violations from the eighth pass on::
+The router ran 32 passes in 146 minutes on 6 threads (12.8 CPU hours) and
+ended with no violation. It held at 3 from its 8th pass to its 20th, and
+the passes after the 8th took about 15 of the 146 minutes::
 
-    Number of violations = 15060, 2993, 2434, 156, 65, 36, 36, 3, 3, ..., 3
+    Number of violations = 15060, 2993, 2434, 156, 65, 36, 36, 3, ..., 3,
+                           2, 2, 1, ..., 1, 0
 
-It was stopped in the 17th pass, because with the 64-pass limit it would
-have run about 90 minutes more before writing its database. No routed
-database, extraction, ECO or sign-off exists for this run.
+An earlier version of this record said that the run was stopped in its
+17th pass. The stop did not take: the log shows the route ending, its
+database, DEF and SPEF written at 07:18, and the stage's reports. The
+top's route keeps the router's limit of 64 passes since f1e232d.
+
+The flow's extraction of the routed top gave::
+
+    extracted  slow  setup worst -32.7 ps  tns -1215.8   hold worst +19.6 ps
+    extracted  fast  setup worst +116.5 ps               hold worst -24.0 ps  tns -76.5
+    registers        17,373 endpoints, 106 failing at SS
+    partition pins   5,440 endpoints, worst setup +29.9 ps
+    core_clk at SS   register arrivals 471.2 to 576.6 ps, mean 514.7
+    partition pins   columns 0 to 2: 318.7 to 322.6 ps; column 3: 358.9, 359.8 ps
+
+The worst setup paths end on the request queue's ``cluster_request_data``
+registers and clock-gate enables, from ``cluster_request_ready`` (review
+finding R12). One slew miss stands at 457.3 ps on a request queue gate
+input. The ECO and sign-off of this database are recorded below when run.
 
 Not checked
 -----------

@@ -41,7 +41,7 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Static IR drop, top | 1.6% | 1.996% VDD, 2.713% VSS (`signoff` ir on the routed top); the sign-off solver's own scripts on the same database read 1.05% and 0.87% with the partition's supply straps in pieces, which its LEF now has (trial, not a sign-off run) | cluster-14 | 22cea3d |
 | Top placed setup at SS | no worse than -55 ps | -11.3 ps (TNS -90.2 ps) at the eight engine restore_ready inputs, ideal clocks, on the routed partition 11 views | cluster-14 | 3544486 |
 | Top global route | no overflow | no overflow (12.17%), -3.2 ps SS and +1.3 ps FF hold after repair, through make | cluster-15 | 22cea3d |
-| Top routing | no violation | 2 router violations (M2, M4 spacing) after 8 passes, outside make; through make 3 left from the eighth pass to the 17th, where the run was stopped | cluster-14, cluster-15 | 2f62f9d, 22cea3d |
+| Top routing | no violation | through make, no router violation after 32 passes (146 min on 6 threads); 3 were left from the 8th pass to the 20th | cluster-15 | 22cea3d |
 | Top setup at SS and hold at FF, extracted | met | -3.3 ps SS (1 endpoint, `cluster_request_ready`) and -11.7 ps FF (32 partition 3 save inputs), `signoff` slack, no ECO | cluster-14 | 214e18a |
 | Top slew at every corner | at most 320 ps | 56 pins over at SS (worst 441.9 ps), 3 at TT (`signoff` electrical) | cluster-14 | 214e18a |
 
@@ -59,8 +59,7 @@ them before it routes, and run by hand on the same database it then
 routed clean in 16 minutes. The top has been
 routed outside make (run cluster-14), and a partial `signoff run` of it
 fails on setup, hold, slew, clock edges and IR. Through make, the top now
-reaches global route with no overflow (run cluster-15), and its detailed
-route held at 3 violations. The top's IR miss came from the solver
+routes with no overflow and no router violation (run cluster-15). The top's IR miss came from the solver
 feeding each partition's current in at the middle of each supply strap,
 and the partition's LEF now gives the straps in pieces
 (`runs/cluster-14-ir-trials.rst`). `make signoff` has not run from a
