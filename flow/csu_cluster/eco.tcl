@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] .. common backend.tcl]
 source [file join [file dirname [info script]] .. common vt_swap.tcl]
+source [file join [file dirname [info script]] .. common eco_hold.tcl]
 source [file join [file dirname [info script]] rc.tcl]
 source [file join [file dirname [info script]] notch.tcl]
 source [file join [file dirname [info script]] reports.tcl]
@@ -87,6 +88,9 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
   if {$hold < 0} {
     repair_hold [setting HOLD_MARGIN 5]
+    if {[sta::worst_slack -min] < 0} {
+      utl::info FLW 545 "[mend_hold] delay cells put at hold endpoints that repair left"
+    }
   }
 
   # Cells that kept their master and place are held while the new and
