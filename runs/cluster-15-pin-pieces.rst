@@ -83,7 +83,84 @@ The flow's extraction of the routed top gave::
 The worst setup paths end on the request queue's ``cluster_request_data``
 registers and clock-gate enables, from ``cluster_request_ready`` (review
 finding R12). One slew miss stands at 457.3 ps on a request queue gate
-input. The ECO and sign-off of this database are recorded below when run.
+input.
+
+ECO and finish
+--------------
+
+Run: ``make -o ... -o build/csu_cluster/6_2_route.stamp THREADS=4
+ROUTE_THREADS=4 cluster-route`` in the same clone, brought to commit
+d463b2b, so that make took the routed database as given and ran the ECO
+(with the tree's non-default rules cleared before its route) and the
+finishing stage. ECO and finish took 102 minutes on 4 threads.
+
+The ECO repaired 39 slew misses with 26 buffers and 4 resized cells,
+setup by 26 resized cells (23 of them Vt swaps) and 12 pin swaps, and
+hold with 116 buffers. Repair left one hold endpoint,
+``u_partition_3/engine_restore_ready``, at -24.0 ps at FF (RSZ-0064). It
+routed 378 nets again, and the router took 6 passes and 89 minutes to
+reach no violation::
+
+    Number of violations = 1612, 75, 63, 6, 6, 0
+
+The finishing stage's extraction gave::
+
+    final  slow  setup worst  -7.5 ps  tns -33.4   hold worst +20.2 ps
+    final  fast  setup worst +141.7 ps             hold worst -23.9 ps  tns -23.9
+
+The worst setup is on ``cluster_request_ready`` into the request queue's
+entry clock gates (R12), and the one hold miss is the endpoint that repair
+left. Its path runs from ``engine3_restore_ready`` through one input
+buffer to partition 3's pin, whose clock comes through the detoured east
+branch. An HB1 delay cell put at that pin in a scratch session on the
+routed database gave +7.7 ps of hold at FF with setup there going from
+149.2 ps to 77.7 ps at SS; the ECO now does this for each endpoint that
+repair leaves (``flow/common/eco_hold.tcl``, 81dad92), which this run
+predates.
+
+Sign-off
+--------
+
+Run: ``signoff run signoff/csu_cluster.toml -j 5 --out build/signoff/c15``
+in the clone, on make's finished database, whole. The clone lies outside
+the folder that holds the locked limits, so its lock check did not
+compare them (N/A). Items as the run reported them::
+
+    PASS  placement, size, design, structure, grid, equiv, crossings,
+          parasitics, corners, macros, bench, power, lvs, coverage, rtl,
+          exceptions, constrained, sdc, gatesim, mutants
+    OPEN  electrical  slew/func/SS: 9 pins over, worst u_hint_router/_308_/Y 350.9 ps;
+                      slew/func/FF: 20 pins over, worst
+                      u_spill_arbiter/gen_column[3].u_column/_0974_/A1 327.1 ps
+    OPEN  slack       setup/func/SS: -9.1 ps, cluster_request_ready to
+                      u_request_queue/gen_entry[1].u_entry_gate/u_icg/ENA,
+                      12 of 17,007 endpoints, 51.5 ps in all;
+                      hold/func/FF: -22.0 ps, engine3_restore_ready to
+                      u_partition_3/engine_restore_ready, 1 of 16,997 endpoints
+    FAIL  routing, ir, clocks: only their pending rows, under which nothing
+          fails any more
+    IR    0.99% VDD, 0.90% VSS against 1.6%
+
+The partition supply straps in pieces bring the top's drop from 1.996%
+and 2.713% (cluster 14) to 0.99% and 0.90%, as the trials on cluster 14
+had read (1.05% and 0.87%). The stray clock registers' own buffers close
+the clock edge at TT. The top's routing check passes. The slack misses
+are review finding R12 and the one hold endpoint that repair left; the
+slew misses are on nets whose estimate, on which the ECO repairs, read
+under the limit.
+
+Column 3's clock route
+----------------------
+
+In the finished database the east branch's net, from its buffer at
+(420.1, 138.0) um west of the notch's face, runs north on M7 along
+x = 424.6 um to y = 212.6 um over partition 3, east on M6 to
+x = 459.2 um and back south to the leaf in the clock-pin gap at
+x = 490 um: 214 um of M7 and 138 um of M6 in all. The upper half-spine
+above the notch, which the direct path would cross, holds only two M6
+straps of each supply there; its horizontal tracks carry the spine's
+nets to partition 3's pins.
+
 
 Not checked
 -----------
