@@ -80,14 +80,10 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # Setup is repaired by sizing alone, and the electrical limits and hold
   # only where they fail. In partition 11 a margin of 10% on the limits
   # rebuffered five wide nets that met them, and the router stalled on the
-  # new nets at 485 violations, since it held the tree's non-default rules
-  # (cleared below since 48bdac1). The slew repair runs on estimated wires:
-  # on cluster 15 it mended 39 misses without a margin, and sign-off still
-  # found 9 pins over at SS (to 350.9 ps) and 20 at FF, so it now keeps a
-  # margin of ECO_SLEW_MARGIN percent.
+  # new nets at 485 violations.
   global_route -start_incremental
   if {$electrical > 0} {
-    repair_design -slew_margin [setting ECO_SLEW_MARGIN 20]
+    repair_design
   }
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
   if {$hold < 0} {
