@@ -130,7 +130,19 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | setup +316.6 ps and hold -1.4 ps |
 |      |                                        |          |                                        | at FF, but 2,776 drivers carry   |
 |      |                                        |          |                                        | no parasitics, so the check      |
-|      |                                        |          |                                        | fails (pending list).            |
+|      |                                        |          |                                        | fails (pending list). Run        |
+|      |                                        |          |                                        | cluster-15, make's routed top on |
+|      |                                        |          |                                        | the flow's extraction: partition |
+|      |                                        |          |                                        | pins of columns 0 to 2 at 318.7  |
+|      |                                        |          |                                        | to 322.6 ps at SS and column 3   |
+|      |                                        |          |                                        | at 358.9 and 359.8 ps; the east  |
+|      |                                        |          |                                        | branch's net runs north over     |
+|      |                                        |          |                                        | partition 3 to y = 212.6 um      |
+|      |                                        |          |                                        | before it turns east. The tree   |
+|      |                                        |          |                                        | stage left 1,615 hold cells;     |
+|      |                                        |          |                                        | signoff finds one partition 3    |
+|      |                                        |          |                                        | input 22.0 ps short of hold at   |
+|      |                                        |          |                                        | FF (pending list).               |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | R10  | Four 3 mW SRAMs in 130 × 42 um draw    | serious  | The split is 0.4% in the partition and | Run partition-12: signoff ir on  |
 |      | about 2.2 W/mm², which scaled from the |          | 1.6% in the top. The top's M8 and M9   | make's final database gives      |
@@ -151,9 +163,11 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | scripts read 1.05% and 0.87%     |
 |      |                                        |          |                                        | (cluster-14-ir-trials), and the  |
 |      |                                        |          |                                        | partition's LEF now has the      |
-|      |                                        |          |                                        | pieces. No routed top built on   |
-|      |                                        |          |                                        | that LEF has been signed off     |
-|      |                                        |          |                                        | (pending list).                  |
+|      |                                        |          |                                        | pieces. Run cluster-15, the      |
+|      |                                        |          |                                        | first routed top on that LEF,    |
+|      |                                        |          |                                        | built by make: signoff ir gives  |
+|      |                                        |          |                                        | 0.99% on VDD and 0.90% on VSS,   |
+|      |                                        |          |                                        | and passes.                      |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | R11  | Both SRAM pairs opened into 10 um      | serious  | Banks 1 and 2 face the centre gap,     | Run partition-12: global route   |
 |      | channels behind the banks. 278 nets a  |          | banks 0 and 3 face side channels with  | without overflow at 45.0% of the |
@@ -164,7 +178,17 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | Detailed route converged to no   |
 |      |                                        |          |                                        | violation in 22 passes on 8      |
 |      |                                        |          |                                        | threads, and signoff routing and |
-|      |                                        |          |                                        | drc pass.                        |
+|      |                                        |          |                                        | drc pass. Run signoff-01, from a |
+|      |                                        |          |                                        | clean checkout: global route     |
+|      |                                        |          |                                        | without overflow at 44.94%, the  |
+|      |                                        |          |                                        | map now in runs/partition-       |
+|      |                                        |          |                                        | congestion.png from that run;    |
+|      |                                        |          |                                        | detailed route reached no        |
+|      |                                        |          |                                        | violation in 29 passes on 10     |
+|      |                                        |          |                                        | threads, one M5 spacing between  |
+|      |                                        |          |                                        | a VDD strap and an engine pin's  |
+|      |                                        |          |                                        | access wire holding for 13 of    |
+|      |                                        |          |                                        | them; signoff routing passes.    |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | R12  | ``cluster_request_ready`` cannot cross | serious  | An output queue at the west edge with  | backpressure run (run bench-01): |
 |      | the spine in one cycle. With 600 ps of |          | credit-based grants, so that ready     | ready dropped in the middle of a |
@@ -183,7 +207,14 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | extracted: ready into the clock  |
 |      |                                        |          |                                        | gate of request queue entry 1 is |
 |      |                                        |          |                                        | the top's one setup miss, -3.3   |
-|      |                                        |          |                                        | ps at SS in signoff slack        |
+|      |                                        |          |                                        | ps at SS in signoff slack. Run   |
+|      |                                        |          |                                        | cluster-15, make's top after its |
+|      |                                        |          |                                        | ECO: -9.1 ps at SS on 12         |
+|      |                                        |          |                                        | endpoints, all from ready into   |
+|      |                                        |          |                                        | the entries' clock gates, whose  |
+|      |                                        |          |                                        | clock comes about 70 ps before   |
+|      |                                        |          |                                        | the registers' mean arrival that |
+|      |                                        |          |                                        | the port budget is referred to   |
 |      |                                        |          |                                        | (pending list).                  |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | R13  | With a 140 um column pitch the         | minor    | Partition width plus channel is a      | runs partition-01 and            |

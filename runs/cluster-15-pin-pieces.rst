@@ -139,7 +139,18 @@ compare them (N/A). Items as the run reported them::
                       u_partition_3/engine_restore_ready, 1 of 16,997 endpoints
     FAIL  routing, ir, clocks: only their pending rows, under which nothing
           fails any more
+    OPEN  levels      the partition's report in this clone, partition 12's,
+                      says FAIL
+    ERROR record      no row in runs/signoff.csv (run without --record)
     IR    0.99% VDD, 0.90% VSS against 1.6%
+    clock edge at TT, worst 49.6 ps (at most 60); skew 104.7 ps
+    drc   passes on 320 of the die's 1,596 windows (the tool's draw), 3 h 3 min
+    power 242.0 mW, of which the partitions' 235.9 mW
+
+    SIGNOFF FAIL csu_cluster (not signed off): 22 passed; failed: routing,
+    ir, clocks, record; open: slack, electrical, levels
+
+The whole run took 183 minutes on 5 threads, most of it in drc.
 
 The partition supply straps in pieces bring the top's drop from 1.996%
 and 2.713% (cluster 14) to 0.99% and 0.90%, as the trials on cluster 14

@@ -44,7 +44,8 @@ unchecked.
    cluster-12    top        global route (stop)  -55.8     -118   -78.3      0         n/a     n/a         ``cluster-12-interim-grt.rst``
    cluster-13    top        global route         -13.6     -29    +0.2       0         n/a     4,595       ``cluster-13-repair-legalize.rst``
    cluster-14    top        GDS (outside make)   -3.3      -3.3   -11.7      0         2       4,569       ``cluster-14-partition11-views.rst``
-   cluster-15    top        detailed route       -3.2      -4.3   +1.3       0         0       n/a         ``cluster-15-pin-pieces.rst``
+   cluster-15    top        GDS (make, clone)    -9.1      -51.5  -22.0      0         0       n/a         ``cluster-15-pin-pieces.rst``
+   cluster-16    top        ECO route (stop)     n/a       n/a    n/a        n/a       3,507   n/a         ``cluster-16-eco-slew-margin.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:
@@ -103,9 +104,12 @@ Notes on the table:
   clocks, electrical and routing) on make's ECO database. Its DRC count is
   the ECO router's own after 64 passes; the routed database before the ECO
   had none.
-* cluster-15's timing is that of its global route after repair, and its
-  DRC count is the router's own after its 32nd pass, which ended the
-  route (the stop sent in its 17th pass did not take).
+* cluster-15 was built by make in a clone on partition 12's views, to GDS
+  with its ECO. Its timing is that of its whole ``signoff run`` (setup
+  at SS, TNS in ps, hold at FF), and its DRC count the router's own after
+  the ECO. Its global route read -3.2 ps SS and +1.3 ps FF. cluster-16's
+  count is its ECO router's at 40% of the second pass, where it was
+  stopped.
   The IR trials on cluster 14's routed database are in
   ``cluster-14-ir-trials.rst``.
 * cluster-07 and cluster-08 ran on partition views written, with the

@@ -10,9 +10,9 @@ wakeup selection, a bank scheduler and the half-context refill scheme. The
 top routes lookup hints from four lookup engines, arbitrates spills to
 cluster memory and holds the APB registers.
 
-![Partition as routed](runs/partition-route.png)
+![Partition as routed, run signoff-01](runs/partition-route.png)
 
-![Top as routed, run cluster-14](runs/cluster-route.png)
+![Top as routed, run cluster-15](runs/cluster-route.png)
 
 ## Targets and results
 
@@ -38,12 +38,13 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Layer R and C before routing against extraction | within 5% a layer | M2 to M5 and the clock wire within 2.7% | partition-12 (`make check-layout-partition`) | 3544486 |
 | Partition clock insertion at SS | 250 ps | 278.5 ps mean (239.9 to 351.8), extracted after detailed route | partition-12 | 3544486 |
 | Static IR drop, partition | 0.4% | 0.30% (`signoff` ir, make's final database) | partition-12 | 3544486 |
-| Static IR drop, top | 1.6% | 1.996% VDD, 2.713% VSS (`signoff` ir on the routed top); the sign-off solver's own scripts on the same database read 1.05% and 0.87% with the partition's supply straps in pieces, which its LEF now has (trial, not a sign-off run) | cluster-14 | 22cea3d |
+| Static IR drop, top | 1.6% | 0.99% VDD, 0.90% VSS (`signoff` ir, whole run on make's finished top, partition supply straps in pieces); 1.996% and 2.713% on cluster 14 before the pieces | cluster-15 | d463b2b |
 | Top placed setup at SS | no worse than -55 ps | -11.3 ps (TNS -90.2 ps) at the eight engine restore_ready inputs, ideal clocks, on the routed partition 11 views | cluster-14 | 3544486 |
 | Top global route | no overflow | no overflow (12.17%), -3.2 ps SS and +1.3 ps FF hold after repair, through make | cluster-15 | 22cea3d |
-| Top routing | no violation | through make, no router violation after 32 passes (146 min on 6 threads); 3 were left from the 8th pass to the 20th | cluster-15 | 22cea3d |
-| Top setup at SS and hold at FF, extracted | met | -3.3 ps SS (1 endpoint, `cluster_request_ready`) and -11.7 ps FF (32 partition 3 save inputs), `signoff` slack, no ECO | cluster-14 | 214e18a |
-| Top slew at every corner | at most 320 ps | 56 pins over at SS (worst 441.9 ps), 3 at TT (`signoff` electrical) | cluster-14 | 214e18a |
+| Top routing | no violation | through make, no router violation after 32 passes (146 min on 6 threads), and none after the ECO's 6 passes; `signoff` routing passes | cluster-15 | d463b2b |
+| Top setup at SS and hold at FF, extracted | met | -9.1 ps SS (12 endpoints, `cluster_request_ready` into the request queue's clock gates) and -22.0 ps FF (1 endpoint, `engine3_restore_ready` into partition 3), `signoff` slack after make's ECO | cluster-15 | d463b2b |
+| Top slew at every corner | at most 320 ps | 9 pins over at SS (worst 350.9 ps), 20 at FF (worst 327.1 ps), `signoff` electrical | cluster-15 | d463b2b |
+| Top clock edge at TT | at most 60 ps | worst 49.6 ps, no register clock pin over (`signoff` clocks); drc passes on the tool's 320 of 1,596 windows | cluster-15 | d463b2b |
 
 The design is not signed off. Make builds the partition to GDS and views,
 and its whole `signoff run` (run partition-12) passes slack, electrical,
