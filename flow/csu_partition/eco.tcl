@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] .. common backend.tcl]
 source [file join [file dirname [info script]] .. common vt_swap.tcl]
-source [file join [file dirname [info script]] .. common eco_hold.tcl]
+source [file join [file dirname [info script]] .. common eco_mend.tcl]
 source [setting TECH_SETUP build/tech/asap7.tcl]
 set build_dir [setting BUILD_DIR build/csu_partition]
 set_thread_count [setting NUM_CORES 4]
@@ -77,7 +77,10 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # rebuffered five wide nets that met them, and the router stalled on the
   # new nets at 485 violations.
   global_route -start_incremental
+  # Nets over the slew limit on the extracted wires get their buffers
+  # first, while the extraction is still what the timer reads.
   if {$electrical > 0} {
+    utl::info FLW 336 "[mend_slew] buffers put at the loads of nets over the slew limit"
     repair_design
   }
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
