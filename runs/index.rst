@@ -30,6 +30,7 @@ unchecked.
    partition-11  partition  GDS, no ECO          +6.8      0      +6.4       0         0       8,157       ``partition-11-slew-margin.rst``
    partition-12  partition  GDS (make)           +15.4     0      +7.3       0         0       8,160       ``partition-12-stray-buffers.rst``
    partition-13  partition  GDS (make)           +31.7     0      +5.3       0         537     n/a         ``partition-13-stray-groups.rst``
+   signoff-01    partition  GDS (clean make)     +18.1     0      +6.7       0         0       5,287       ``signoff-01-clean-make.rst``
    cluster-01    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-01-polygon.rst``
    cluster-02    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-02-mesh.rst``
    cluster-03    top        placement            +20.8     0      n/a        n/a       n/a     n/a         ``cluster-03-place.rst``
@@ -100,6 +101,10 @@ Notes on the table:
 * cluster-14's timing is that of a partial ``signoff run`` (no drc) on the
   top routed and finished outside make, with two router violations left
   and no ECO. Its area is signoff's cell area of the top's own cells.
+* signoff-01 is ``make -j 2 signoff`` from a clean checkout at e961129.
+  Its partition row gives the whole ``signoff run`` on make's final
+  database, and its area is signoff's cell area. Its top had reached
+  global route when the record was written.
 * partition-13's timing is that of a partial ``signoff run`` (slack,
   clocks, electrical and routing) on make's ECO database. Its DRC count is
   the ECO router's own after 64 passes; the routed database before the ECO

@@ -1,5 +1,5 @@
 Signoff 01: make signoff from a clean checkout
-=============================================
+==============================================
 
 Run: ``make -j 2 signoff THREADS=10 ROUTE_THREADS=10 SIGNOFF_THREADS=5``
 in a fresh clone of commit e961129 with an empty ``build/``, started at
@@ -45,3 +45,60 @@ on the same 15 cores, so its time is not that of the route alone.
 The flow's extraction found one slew miss (333.9 ps at
 ``u_hint_match/_09004_/A``). The ECO inserted one buffer, routed 2 nets
 again, and its router reached no violation.
+
+The finishing stage's extraction gave +14.6 ps at SS and +2.5 ps of hold
+at FF. The partition was at GDS and views at 13:03 UTC, 3 hours 57
+minutes after the start.
+
+Partition sign-off
+------------------
+
+``signoff run signoff/csu_partition.toml -j 5 --record``, whole, on
+make's final database; its figures are in ``runs/signoff.csv``::
+
+    SIGNOFF FAIL csu_partition (not signed off): 25 passed; failed: clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, goals,
+    faults, record
+
+    slack       setup +18.1 ps, hold +6.7 ps (all corners and modes pass)
+    clocks      worst register clock edge 42.1 ps at TT (at most 60), skew
+                90.8 ps; the item fails only because the pending row
+                csu_partition:clocks had nothing left under it
+    electrical  5 pins over 320 ps at every corner, worst 333.9 ps at FF at
+                u_hint_match/_09004_/A
+    ir          0.30% against 0.4%
+    drc, lvs, routing, gatesim, bench, mutants, coverage, power: pass
+    power       29.5 mW
+
+The 5 slew misses are loads of one net: a BUFx10 at (45, 5) um driving 22
+XOR inputs spread over 40 by 33 um, 36 fF of wire. The flow's extraction
+read the same 333.9 ps, and the ECO's repair_design, which decides on
+estimated wires, left the net as it was. The ECO now buffers the loads of
+nets that fail on the extracted wires before repair_design (9f8f399).
+
+The own checks that make signoff runs for the partition::
+
+    check-scan                  PASS
+    check-scan-paths-partition  PASS
+    check-reset                 PASS
+    check-reset-netlist         PASS
+    check-layout-partition      OPEN (pending row): insertion 275.6 ps at
+                                SS against 250, placement margin error
+                                52.8 ps and clock-tree margin error 42.0 ps
+                                against 40; global route 15.0 ps, layer RC
+                                within 2.6%, SLVT 2.6%, utilization 58.3%
+
+Top
+---
+
+The top's stages began at 13:03 beside the partition's sign-off. Its
+figures so far (ps, SS setup and FF hold)::
+
+    clock tree     -105.4, -92.2 before repair; +0.3, +7.6 after
+    global route   -71.0, -22.4 before repair
+
+The top was in global-route repair when this record was written. The top's
+detailed route (146 minutes on 6 threads in cluster 15), ECO (102 minutes
+on 4 threads), views and whole sign-off run (183 minutes on 5 threads in
+cluster 15) lay beyond the session, so this run has no verdict for the top
+yet.

@@ -28,16 +28,16 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 17, top 28 and 19 | `signoff run --only lock,design,bench,mutants` (bench-02) | b88395d |
 | Partition cells | about 27,000 | 30,510 synthesized at 32 contexts | synth-01 | 5b0619f |
 | Top's own cells | about 15,500 | 18,503 synthesized | cluster-10 | 5b0619f |
-| Partition setup at SS, 5% OCV, extracted | met | +15.4 ps (`signoff` slack, make's final database) | partition-12 | 3544486 |
-| Partition hold at FF, extracted | met | +7.3 ps (`signoff` slack, same database) | partition-12 | 3544486 |
-| Partition slew at every corner | at most 320 ps | no pin over at any corner (`signoff` electrical) | partition-12 | 3544486 |
-| Partition clock edge at TT | at most 60 ps | worst 42.1 ps, none of 5,226 register clock pins over (`signoff` clocks, partial runs on make's routed and ECO databases, strays grouped); the whole run of partition 12 had 10 over, worst 101.25 ps | partition-13 | f667e23 |
-| Partition routing | no violation | 0 router violations after 22 passes, `signoff` routing and drc pass | partition-12 | 3544486 |
-| Partition utilization | 53% at the start | 53.4% at floorplan, 55% placed, 58.3% routed | partition-12 (`make check-layout-partition`) | 3544486 |
-| SLVT share of cells | at most 28% | 2.6% of the partition (900 of 34,381) | partition-12 (`make check-layout-partition`) | 3544486 |
-| Layer R and C before routing against extraction | within 5% a layer | M2 to M5 and the clock wire within 2.7% | partition-12 (`make check-layout-partition`) | 3544486 |
-| Partition clock insertion at SS | 250 ps | 278.5 ps mean (239.9 to 351.8), extracted after detailed route | partition-12 | 3544486 |
-| Static IR drop, partition | 0.4% | 0.30% (`signoff` ir, make's final database) | partition-12 | 3544486 |
+| Partition setup at SS, 5% OCV, extracted | met | +18.1 ps (`signoff` slack, whole run on make's final database from a clean checkout) | signoff-01 | e961129 |
+| Partition hold at FF, extracted | met | +6.7 ps (`signoff` slack, same run) | signoff-01 | e961129 |
+| Partition slew at every corner | at most 320 ps | 5 pins over at every corner, worst 333.9 ps at FF, all on one net (`signoff` electrical) | signoff-01 | e961129 |
+| Partition clock edge at TT | at most 60 ps | worst 42.1 ps, none of 5,226 register clock pins over (`signoff` clocks, whole run) | signoff-01 | e961129 |
+| Partition routing | no violation | 0 router violations after 29 passes and after the ECO, `signoff` routing and drc pass | signoff-01 | e961129 |
+| Partition utilization | 53% at the start | 53.4% at floorplan, 55% placed, 58.3% routed | signoff-01 (`make check-layout-partition`) | e961129 |
+| SLVT share of cells | at most 28% | 2.6% of the partition (907 of 34,355) | signoff-01 (`make check-layout-partition`) | e961129 |
+| Layer R and C before routing against extraction | within 5% a layer | M2 to M5 and the clock wire within 2.6% | signoff-01 (`make check-layout-partition`) | e961129 |
+| Partition clock insertion at SS | 250 ps | 275.6 ps mean (238.0 to 328.8), extracted after detailed route | signoff-01 | e961129 |
+| Static IR drop, partition | 0.4% | 0.30% (`signoff` ir, whole run) | signoff-01 | e961129 |
 | Static IR drop, top | 1.6% | 0.99% VDD, 0.90% VSS (`signoff` ir, whole run on make's finished top, partition supply straps in pieces); 1.996% and 2.713% on cluster 14 before the pieces | cluster-15 | d463b2b |
 | Top placed setup at SS | no worse than -55 ps | -11.3 ps (TNS -90.2 ps) at the eight engine restore_ready inputs, ideal clocks, on the routed partition 11 views | cluster-14 | 3544486 |
 | Top global route | no overflow | no overflow (12.17%), -3.2 ps SS and +1.3 ps FF hold after repair, through make | cluster-15 | 22cea3d |
@@ -46,25 +46,27 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Top slew at every corner | at most 320 ps | 9 pins over at SS (worst 350.9 ps), 20 at FF (worst 327.1 ps), `signoff` electrical | cluster-15 | d463b2b |
 | Top clock edge at TT | at most 60 ps | worst 49.6 ps, no register clock pin over (`signoff` clocks); drc passes on the tool's 320 of 1,596 windows | cluster-15 | d463b2b |
 
-The design is not signed off. Make builds the partition to GDS and views,
-and its whole `signoff run` (run partition-12) passes slack, electrical,
-DRC, LVS, IR and gate-level simulation, with its figures in
-`runs/signoff.csv`. Its clocks item failed on registers that one shared
-stray buffer left far from their clock driver. With the strays grouped
-(commit f667e23), make's partition 13 has no clock pin over the limit
-(worst 42.1 ps), and after its ECO it meets setup and hold, but the ECO's
-router left 537 violations, so that partition has no whole run (run
-partition-13). The router held the clock tree's non-default rules against
-its own wires when it read the routed database back. The ECO now clears
-them before it routes, and run by hand on the same database it then
-routed clean in 16 minutes. The top has been
-routed outside make (run cluster-14), and a partial `signoff run` of it
-fails on setup, hold, slew, clock edges and IR. Through make, the top now
-routes with no overflow and no router violation (run cluster-15). The top's IR miss came from the solver
-feeding each partition's current in at the middle of each supply strap,
-and the partition's LEF now gives the straps in pieces
-(`runs/cluster-14-ir-trials.rst`). `make signoff` has not run from a
-clean checkout. Every miss stands in `signoff/pending`.
+The design is not signed off. `make -j 2 signoff` from a clean checkout
+(run signoff-01, commit e961129) built the partition to GDS and views in
+just under four hours, and its whole `signoff run` fails only on slew: 5
+pins of one net at 333.9 ps against 320 ps (and on a pending row that
+nothing fails under any more). Setup, hold, clock edges, DRC, LVS, IR,
+gate-level simulation and the bench pass. The ECO now buffers the loads
+of such nets, which its repair had left because it decides on estimated
+wires, and run up to its route on the same database it did so with
+timing unchanged; no whole run has followed. The run's top stages were at
+global route when this was written: the top's route, ECO and whole
+sign-off need about five hours more than the session had, so the run has
+no verdict for the top yet.
+
+The top has been built by make to GDS in a clone on partition 12's views
+(run cluster-15), and its whole `signoff run` passes DRC, LVS, IR (0.99%),
+clock edges, routing, gate-level simulation, the bench and mutants, and
+fails on setup (-9.1 ps at SS from `cluster_request_ready`, review finding
+R12), on one hold endpoint (-22.0 ps at FF, which the ECO now mends with a
+delay cell) and on slew (9 pins at SS, 20 at FF). Column 3's partition
+clock comes 37 ps late, because its branch detours north over partition
+3. Every miss stands in `signoff/pending`.
 
 RTL freeze is declared at commit 5b0619f. The RTL has not changed since, and
 coverage runs in CI from that commit on. A later RTL change needs a reason
