@@ -100,5 +100,5 @@ figures so far (ps, SS setup and FF hold)::
 The top was in global-route repair when this record was written. The top's
 detailed route (146 minutes on 6 threads in cluster 15), ECO (102 minutes
 on 4 threads), views and whole sign-off run (183 minutes on 5 threads in
-cluster 15) lay beyond the session, so this run has no verdict for the top
+cluster 15) were still ahead, so this run has no verdict for the top
 yet.

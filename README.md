@@ -55,9 +55,9 @@ gate-level simulation and the bench pass. The ECO now buffers the loads
 of such nets, which its repair had left because it decides on estimated
 wires, and run up to its route on the same database it did so with
 timing unchanged; no whole run has followed. The run's top stages were at
-global route when this was written: the top's route, ECO and whole
-sign-off need about five hours more than the session had, so the run has
-no verdict for the top yet.
+global route when this was written, and the top's route, ECO and whole
+sign-off need about five hours more, so the run has no verdict for the
+top yet.
 
 The top has been built by make to GDS in a clone on partition 12's views
 (run cluster-15), and its whole `signoff run` passes DRC, LVS, IR (0.99%),
