@@ -160,6 +160,27 @@ are review finding R12 and the one hold endpoint that repair left; the
 slew misses are on nets whose estimate, on which the ECO repairs, read
 under the limit.
 
+Own layout check
+----------------
+
+``make check-layout-partition check-layout-cluster`` in the clone, on
+partition 12's and this top's finished databases, gave for the top::
+
+    utilization     75.8% (no bounds written for the top)
+    residual skew   partition registers less the top's at SS: +82.4 to
+                    +86.3 ps in columns 0 to 2, +121.8 and +122.4 ps in
+                    column 3 (limit 25 ps)
+    rc              M2 to M6 and the clock wire within 2.9%; M7 C +14.4%
+    margins         placement 31.0, clock tree 27.4, global route 13.4 ps
+                    mean error (limit 40)
+
+The top's RC fit (``flow/csu_cluster/rc.tcl``) brings M2, M5 and M6 within
+3% where cluster 14 was 9.6 to 15.6% off. The partition's registers come
+about 85 ps after the top's because the top's partition branch reaches
+the pins at about 320 ps, where the top's registers average 514.7 ps and
+the partition's own insertion is about 278 ps; the plan's lead of the
+partition pins is not met.
+
 Column 3's clock route
 ----------------------
 
