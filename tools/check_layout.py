@@ -3,13 +3,17 @@
 # check_layout.py : utilization, Vt, clock, wire RC and stage margins
 # ----------------------------------------------------------------------------
 """Usage: check_layout.py LEVEL [--route JSON] [--place JSON] [--cts JSON]
-                         [--grt JSON] [--partition JSON] [--rules TOML]
-                         [--margins TOML] [--only ITEMS]
+                         [--grt JSON] [--partition JSON] [--insertion TXT]
+                         [--rules TOML] [--margins TOML] [--only ITEMS]
 
 Each JSON is written by tools/layout_report.tcl: --route from the routed
 database with its SPEF, the others from the stage databases. They default to
 build/checks_layout/LEVEL/STAGE.json. At the top, --partition names the
-routed partition's report, whose insertion and cells the top adds to its own.
+routed partition's report, whose cells the top adds to its own. --insertion
+names the partition's insertion from its clock pin, as
+flow/csu_cluster/partition_insertion.tcl writes it (default
+build/checks_layout/csu_partition/partition_insertion.txt); both levels
+judge the clock by it.
 Figures are printed first, then "check_layout: PASS" or one FAIL line for
 each miss. A missing file, section or value is a miss.
 """
@@ -63,6 +67,27 @@ def load_json(path, stage):
     if report.get("stage") != stage:
         raise ValueError(f"{path} is a {report.get('stage')} report, not {stage}")
     return report
+
+
+def load_insertion(path):
+    """{corner: mean ps} from partition_insertion.tcl's table. Any line that
+    is neither a comment, the header nor a corner's row is an error, and so
+    is a corner missing."""
+    means = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if not fields or line.startswith("#") or fields[:2] == ["corner", "registers"]:
+            continue
+        if len(fields) != 5 or fields[0] not in (SLOW, FAST) or fields[0] in means:
+            raise ValueError(f"{path}: unparsed line {line!r}")
+        count, least, mean, most = int(fields[1]), *map(float, fields[2:])
+        if count <= 0 or not least <= mean <= most:
+            raise ValueError(f"{path}: inconsistent row {line!r}")
+        means[fields[0]] = mean
+    missing = {SLOW, FAST} - set(means)
+    if missing:
+        raise ValueError(f"{path}: no row for {', '.join(sorted(missing))}")
+    return means
 
 
 def percent(value, reference):
@@ -131,7 +156,7 @@ def register_arrivals(report):
     return clock["registers"][CLOCK]
 
 
-def check_clock(level, route, partition, verdict):
+def check_clock(level, route, insertion, verdict):
     corners = register_arrivals(route)
     for corner in (SLOW, FAST):
         figures = corners[corner]
@@ -143,28 +168,30 @@ def check_clock(level, route, partition, verdict):
         times = "  ".join(f"{corner} {arrival[corner]:.1f}" for corner in (SLOW, FAST) if corner in arrival)
         verdict.note("macro clock", f"{pin['pin']} ({pin['master']})  {times or 'unclocked'} ps")
 
+    # The plan's insertion counts from the partition's clock pin. The
+    # register arrivals above carry the SDC's driving cell at the port as
+    # well, so the insertion comes from partition_insertion.tcl, which times
+    # the same database and SPEF without it, as the top's tree is balanced.
+    if insertion is None:
+        return
     if level != "csu_cluster":
-        insertion = corners[SLOW]["mean_ps"]
-        verdict.note("insertion", f"mean register arrival at SS {insertion:.1f} ps, "
-                     f"judged against the plan's target of {INSERTION_PS:.0f} ps")
-        if insertion > INSERTION_PS:
-            verdict.miss("insertion", f"{insertion:.1f} ps at SS (target {INSERTION_PS:.0f} ps)")
+        verdict.note("insertion", f"mean register arrival from the clock pin at SS {insertion[SLOW]:.1f} ps "
+                     f"(FF {insertion[FAST]:.1f} ps), judged against the plan's target of {INSERTION_PS:.0f} ps; "
+                     f"with the port's driving cell {corners[SLOW]['mean_ps']:.1f} ps")
+        if insertion[SLOW] > INSERTION_PS:
+            verdict.miss("insertion", f"{insertion[SLOW]:.1f} ps at SS (target {INSERTION_PS:.0f} ps)")
         return
 
     # A partition's registers lag its clock pin by the partition's own
     # insertion, so each is compared with the top's registers at that offset.
-    if partition is None:
-        verdict.miss("residual_skew", "no partition report gives the partition's insertion")
-        return
-    inner = register_arrivals(partition)
-    partitions = [pin for pin in pins if pin["master"] == partition["design"]]
+    partitions = [pin for pin in pins if pin["master"] == "csu_partition"]
     if not partitions:
-        verdict.miss("residual_skew", f"no clock pin of {partition['design']} at the top")
+        verdict.miss("residual_skew", "no clock pin of csu_partition at the top")
     for pin in partitions:
         offsets = []
         for corner in (SLOW, FAST):
             arrival = pin["arrival_ps"][CLOCK][corner]
-            offsets.append(arrival + inner[corner]["mean_ps"] - corners[corner]["mean_ps"])
+            offsets.append(arrival + insertion[corner] - corners[corner]["mean_ps"])
         verdict.note("residual skew", f"{pin['pin']}  SS {offsets[0]:+.1f}  FF {offsets[1]:+.1f} ps "
                      f"(partition registers less top registers, limit {RESIDUAL_SKEW_PS:.0f} ps at SS)")
         if abs(offsets[0]) > RESIDUAL_SKEW_PS:
@@ -274,6 +301,7 @@ def main():
     for stage in STAGES:
         parser.add_argument(f"--{stage}")
     parser.add_argument("--partition")
+    parser.add_argument("--insertion")
     parser.add_argument("--rules", help="default flow/LEVEL/floorplan_rules.toml")
     parser.add_argument("--margins", help="default flow/LEVEL/stage_margins.toml")
     parser.add_argument("--only", help=f"comma-separated subset of {','.join(ITEMS)}")
@@ -297,11 +325,19 @@ def main():
         verdict.miss("route_report", f"timed on {route['parasitics']} parasitics, not the extracted SPEF")
 
     partition = None
-    if args.level == "csu_cluster" and ({"vt", "clock"} & set(items)):
+    if args.level == "csu_cluster" and "vt" in items:
         try:
             partition = load_json(args.partition or ROOT / "build/checks_layout/csu_partition/route.json", "route")
         except (OSError, ValueError) as error:
             verdict.miss("partition_report", str(error))
+
+    insertion = None
+    if "clock" in items:
+        insertion_path = args.insertion or ROOT / "build/checks_layout/csu_partition/partition_insertion.txt"
+        try:
+            insertion = load_insertion(insertion_path)
+        except (OSError, ValueError) as error:
+            verdict.miss("insertion_table", str(error))
 
     stages = {}
     if "margins" in items:
@@ -319,7 +355,7 @@ def main():
     checks = {
         "utilization": lambda: check_utilization(args.level, route, rules(), verdict),
         "vt": lambda: check_vt(args.level, route, partition, verdict),
-        "clock": lambda: check_clock(args.level, route, partition, verdict),
+        "clock": lambda: check_clock(args.level, route, insertion, verdict),
         "rc": lambda: check_rc(args.level, route, rules(), verdict),
         "margins": lambda: check_margins(route, stages, margins(), verdict),
     }
