@@ -89,7 +89,7 @@ It runs the reference model's scenarios,
 both levels, the four-state reset check on the RTL, the partition through
 placement and scan stitching (failing on an unconstrained endpoint, an unmatched constraint, an
 illegal macro or an unconnected supply), the floorplan check with its failing
-case, and `signoff run --early` at both levels.
+case, the layout check's failing cases, and `signoff run --early` at both levels.
 
 | Target | What it builds or runs |
 |---|---|
@@ -107,7 +107,7 @@ case, and `signoff run --early` at both levels.
 | `make check-scan-paths` | structural proof behind the func mode's scan exceptions, at both levels, with a failing case each |
 | `make check-reset`, `check-reset-netlist` | four-state reset simulation in Icarus, on the RTL and on netlists |
 | `make check-flat-sta` | flat timing across the hierarchy in `sta` at SS and FF |
-| `make check-layout-partition`, `check-layout-cluster` | utilization, Vt mix, skew and insertion, RC correlation and stage margins |
+| `make check-layout-partition`, `check-layout-cluster` | utilization, Vt mix, skew and insertion (from the partition's clock pin), RC correlation and stage margins, with failing cases (`make check-layout-bad`) |
 | `make check-ir-estimate` | static IR estimate of both grids, with a failing case |
 | `make coverage` | line and branch coverage of both levels |
 | `make check-reference` | the Python reference model's scenarios |
