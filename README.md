@@ -36,7 +36,7 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Partition utilization | 53% at the start | 53.4% at floorplan, 55% placed, 58.3% routed | signoff-01 (`make check-layout-partition`) | e961129 |
 | SLVT share of cells | at most 28% | 2.6% of the partition (907 of 34,355) | signoff-01 (`make check-layout-partition`) | e961129 |
 | Layer R and C before routing against extraction | within 5% a layer | M2 to M5 and the clock wire within 2.6% | signoff-01 (`make check-layout-partition`) | e961129 |
-| Partition clock insertion at SS | 250 ps | 275.6 ps mean (238.0 to 328.8), extracted after detailed route | signoff-01 | e961129 |
+| Partition clock insertion at SS | 250 ps | 227.9 ps mean from the clock pin (190.4 to 281.2), extracted after detailed route; 275.6 ps with the SDC's BUFx2 at the port | signoff-01 (`make check-layout-partition` at 780d8d3) | e961129 |
 | Static IR drop, partition | 0.4% | 0.30% (`signoff` ir, whole run) | signoff-01 | e961129 |
 | Static IR drop, top | 1.6% | 0.99% VDD, 0.90% VSS (`signoff` ir, whole run on make's finished top, partition supply straps in pieces); 1.996% and 2.713% on cluster 14 before the pieces | cluster-15 | d463b2b |
 | Top placed setup at SS | no worse than -55 ps | -11.3 ps (TNS -90.2 ps) at the eight engine restore_ready inputs, ideal clocks, on the routed partition 11 views | cluster-14 | 3544486 |
