@@ -31,6 +31,7 @@ unchecked.
    partition-12  partition  GDS (make)           +15.4     0      +7.3       0         0       8,160       ``partition-12-stray-buffers.rst``
    partition-13  partition  GDS (make)           +31.7     0      +5.3       0         537     n/a         ``partition-13-stray-groups.rst``
    signoff-01    partition  GDS (clean make)     +18.1     0      +6.7       0         0       5,287       ``signoff-01-clean-make.rst``
+   partition-14  partition  ECO and GDS (make)   +17.6     0      +6.7       0         0       n/a         ``partition-14-eco-slew-mend.rst``
    cluster-01    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-01-polygon.rst``
    cluster-02    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-02-mesh.rst``
    cluster-03    top        placement            +20.8     0      n/a        n/a       n/a     n/a         ``cluster-03-place.rst``
@@ -105,6 +106,10 @@ Notes on the table:
   Its partition row gives the whole ``signoff run`` on make's final
   database, and its area is signoff's cell area. Its top had reached
   global route when the record was written.
+* partition-14 is make's ECO and finishing stages at 9f8f399 again on
+  signoff-01's routed partition. Its timing is that of a partial ``signoff
+  run`` (electrical, slack and clocks; routing in a second run), its DRC
+  count the ECO router's own.
 * partition-13's timing is that of a partial ``signoff run`` (slack,
   clocks, electrical and routing) on make's ECO database. Its DRC count is
   the ECO router's own after 64 passes; the routed database before the ECO
