@@ -95,8 +95,13 @@ module csu_cluster_request_queue
   // ==========================================================================
   // Stored entries
   // ==========================================================================
+  // An entry takes every arriving beat at the write pointer, bypassed or
+  // not: with no stored entry the slot is free, and the pointer moves only
+  // on a store. The entries' clock-gate enables therefore do not depend on
+  // cluster_request_ready, whose path through the bypass decision to the
+  // gates missed setup by 9.1 ps at SS on the routed top (R12).
   for (genvar index = 0; index < STORED_ENTRIES; index++) begin : gen_entry
-    assign entry_load[index] = store && (write_pointer == POINTER_WIDTH'(index));
+    assign entry_load[index] = beat_valid && (write_pointer == POINTER_WIDTH'(index));
 
     csu_clock_gate u_entry_gate (
       .clock       (core_clk),
@@ -114,8 +119,10 @@ module csu_cluster_request_queue
     assign entry[index] = payload;
   end
 
+  // The port loads the head whenever an entry is stored and the arriving
+  // beat otherwise, so the select needs no cluster_request_ready.
   assign head      = entry[read_pointer];
-  assign port_next = take_stored ? head : incoming;
+  assign port_next = (stored_count != '0) ? head : incoming;
 
   // ==========================================================================
   // Port register

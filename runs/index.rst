@@ -17,6 +17,7 @@ unchecked.
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
    synth-01      both       synthesis            +339.7    0      n/a        n/a       n/a     n/a         ``synth-01-sizing.rst``
    bench-01      both       RTL simulation       n/a       n/a    n/a        n/a       n/a     n/a         ``bench-01-rtl.rst``
+   rtl-01        top        RTL simulation       n/a       n/a    n/a        n/a       n/a     n/a         ``rtl-01-request-queue-ready.rst``
    partition-01  partition  floorplan            n/a       n/a    n/a        n/a       n/a     9,636       ``partition-01-resize.rst``
    partition-02  partition  placement            +158.2    0      n/a        n/a       n/a     9,817       ``partition-02-scanenable.rst``
    partition-03  partition  placement            +234.0    0      -25.0      0         n/a     7,659       ``partition-03-place.rst``

@@ -68,9 +68,13 @@ delay cell) and on slew (9 pins at SS, 20 at FF). Column 3's partition
 clock comes 37 ps late, because its branch detours north over partition
 3. Every miss stands in `signoff/pending`.
 
-RTL freeze is declared at commit 5b0619f. The RTL has not changed since, and
-coverage runs in CI from that commit on. A later RTL change needs a reason
-from a report, a review or a failing test.
+RTL freeze is declared at commit 5b0619f, and coverage runs in CI from that
+commit on. A later RTL change needs a reason from a report, a review or a
+failing test. One change has been made since: the request queue's entries
+load every arriving beat and its port's source no longer depends on
+`cluster_request_ready`, for cluster-15's setup miss from that port (review
+finding R12); its reason, the comparison against the freeze commit's queue
+and the function checks are in `runs/rtl-01-request-queue-ready.rst`.
 
 The open items stand in `signoff/pending`; the table of runs is
 `runs/index.rst`.
