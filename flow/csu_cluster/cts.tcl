@@ -165,7 +165,12 @@ foreach side {west east} branch_x [list $west_x $east_x] columns {{0 1} {2 3}} {
 # The partitions' registers lag their pins by the partition's insertion, so
 # the top's registers must lag the partition pins by as much. Buffers are
 # added one at a time ahead of the register tree's root until the lag at SS
-# comes within half a buffer of the insertion.
+# comes within half a buffer of the insertion plus a target. On cluster-15
+# the tree stopped 12.5 ps short of the insertion on these estimates, and
+# extraction then made the partition pins 13 ps later and the top's
+# registers 10 ps earlier, so the partition's registers lagged the top's by
+# 33 to 37 ps in columns 0 to 2 against the 25 ps allowed. The target of
+# 20 ps takes most of that drift in advance.
 proc arrival {pin corner} {
   set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
   return [expr {[dict get $arrivals core_clk $corner] * 1e12}]
@@ -199,10 +204,11 @@ set errors [lag_error $partitions $insertion]
 puts [format "register lag error before delay: slow %+.1f fast %+.1f ps" \
   [dict get $errors slow] [dict get $errors fast]]
 
+set lag_target [setting CLOCK_LAG_TARGET 20.0]
 set delays 0
 set step 0.0
 set location [[$block findInst [file dirname [lindex $root_loads 0]]] getLocation]
-while {[dict get $errors slow] + $step / 2 < 0 && $delays < 60} {
+while {[dict get $errors slow] + $step / 2 < $lag_target && $delays < 60} {
   set before [dict get $errors slow]
   insert_buffer -load_pins [get_pins $root_loads] -buffer_cell $delay_master \
     -buffer_name register_clock_delay_$delays \
@@ -212,8 +218,8 @@ while {[dict get $errors slow] + $step / 2 < 0 && $delays < 60} {
   set errors [lag_error $partitions $insertion]
   set step [expr {[dict get $errors slow] - $before}]
 }
-puts [format "register lag error after %d delay buffers: slow %+.1f fast %+.1f ps" \
-  $delays [dict get $errors slow] [dict get $errors fast]]
+puts [format "register lag error after %d delay buffers: slow %+.1f fast %+.1f ps (target %+.1f at SS)" \
+  $delays [dict get $errors slow] [dict get $errors fast] $lag_target]
 
 clear_notch_sides
 detailed_placement -max_displacement {150 20}
