@@ -49,6 +49,7 @@ unchecked.
    cluster-14    top        GDS (outside make)   -3.3      -3.3   -11.7      0         2       4,569       ``cluster-14-partition11-views.rst``
    cluster-15    top        GDS (make, clone)    -9.1      -51.5  -22.0      0         0       n/a         ``cluster-15-pin-pieces.rst``
    cluster-16    top        ECO route (stop)     n/a       n/a    n/a        n/a       3,507   n/a         ``cluster-16-eco-slew-margin.rst``
+   cluster-17    top        trial global route   n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-17-column3-branch.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:
