@@ -30,7 +30,34 @@ script was a scratch file and is not committed.
 
 Column 3's pins came 10 ps earlier, but column 2's came 20 ps earlier too,
 so the spread between columns stayed at 30 to 36 ps. The lag is in the
-detoured wire itself, not in the branch buffer's load, and the split was
-not taken into the flow. Balancing the other columns to column 3 at global
-route, with the same delay ahead of the top's register tree, is the fix
-that remains; it has not been written.
+detoured wire itself, not in the branch buffer's load.
+
+A second trial kept column 3's own buffer and put one BUFx4 delay cell
+(``CLOCK_DELAY_CELL``) ahead of the west branch and of column 2's branch,
+so that column 3 gains a cell's delay on the others. The tree stage now
+builds it (``flow/csu_cluster/cts.tcl``), and the stage was run on
+signoff-02's scan database in a scratch folder, on 4 threads, followed by
+the same global route session:
+
+.. table:: Partition pin clock arrival with column 3 a cell ahead (ps)
+
+   ===================  ==============  ==============  ==============  ======
+   Case                 Columns 0, 1    Column 2        Column 3        Spread
+                        SS / FF         SS / FF         SS / FF         SS
+   ===================  ==============  ==============  ==============  ======
+   Base, global route   305.8 / 216.8   311.8 / 216.3   338.5 / 240.5   32.7
+   Trial, global route  330.3 / 226.0   320.8 / 224.4   332.3 / 239.8   14.6
+   Tree stage, its      329.9 / 233.0   324.6 / 232.4   292.8 / 213.1   37.1
+   estimate
+   Tree stage, global   337.0 / 235.1   319.6 / 223.4   344.0 / 250.5   24.4
+   route
+   ===================  ==============  ==============  ==============  ======
+
+Column 3's figure is its later pin (partition 3's). In the tree stage the
+register tree's lag loop ran as usual and stopped at +15.1 ps against its
+20 ps target (4 delay buffers), and setup after repair read -1.2 ps at SS
+on the estimates, against +0.4 ps without the change. With the stage's own
+placement of the new buffers column 2 came 17 ps ahead of columns 0 and 1,
+because its branch now drives two leaves and the west branch four, so the
+spread at global route is 24.4 ps rather than 14.6. The change has not
+been through detailed routing; signoff-02 was built without it.

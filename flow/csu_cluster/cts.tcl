@@ -141,11 +141,24 @@ set net [clock_buffer partition_clock_trunk_1 $trunk_master \
   [between $root_x $middle_x 0.67] $spine_middle $net]
 set middle_net [clock_buffer partition_clock_middle $trunk_master $middle_x $spine_middle $net]
 
+# Column 3's branch wire must pass the notch, and it runs north over
+# partition 3 on M6 and M7, which made column 3's pins 30 to 37 ps later
+# than the others' once routed (cluster-15, cluster-17). Column 3 therefore
+# has a branch buffer of its own, and the other branches wait one delay
+# cell, which cut the spread at global route from 32.7 to 24.4 ps.
+set delay_master [setting CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L]
 foreach side {west east} branch_x [list $west_x $east_x] columns {{0 1} {2 3}} {
   set net [clock_buffer partition_clock_${side}_0 $trunk_master \
     [between $middle_x $branch_x 0.5] $spine_middle $middle_net]
+  if {$side eq "east"} {
+    set column_3_net [clock_buffer partition_clock_column_3 $trunk_master \
+      $branch_x [expr {$spine_middle + 2 * $row}] $net]
+  }
+  set net [clock_buffer partition_clock_${side}_delay $delay_master \
+    $branch_x [expr {$spine_middle - 2 * $row}] $net]
   set branch_net [clock_buffer partition_clock_${side} $trunk_master $branch_x $spine_middle $net]
   foreach column $columns {
+    set feed [expr {$column == 3 ? $column_3_net : $branch_net}]
     foreach index [list $column [expr {$column + 4}]] {
       lassign [dict get $pins $index] x y iterm
       if {$index < 4} {
@@ -153,7 +166,7 @@ foreach side {west east} branch_x [list $west_x $east_x] columns {{0 1} {2 3}} {
       } else {
         set leaf_y [expr {$y + 3 * $row}]
       }
-      set net [clock_buffer partition_clock_leaf_$index $leaf_master $x $leaf_y $branch_net]
+      set net [clock_buffer partition_clock_leaf_$index $leaf_master $x $leaf_y $feed]
       $iterm connect $net
     }
   }
@@ -197,7 +210,6 @@ foreach iterm [$clock_net getITerms] {
     lappend root_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 }
-set delay_master [setting CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set errors [lag_error $partitions $insertion]
