@@ -59,5 +59,23 @@ register tree's lag loop ran as usual and stopped at +15.1 ps against its
 on the estimates, against +0.4 ps without the change. With the stage's own
 placement of the new buffers column 2 came 17 ps ahead of columns 0 and 1,
 because its branch now drives two leaves and the west branch four, so the
-spread at global route is 24.4 ps rather than 14.6. The change has not
-been through detailed routing; signoff-02 was built without it.
+spread at global route is 24.4 ps rather than 14.6.
+
+Cluster-15's record tells of a trial that gave columns 0 to 2 one more
+leaf buffer and was dropped, because a partition input ended at -25.3 ps
+of setup. The global-route stage was therefore run in full on the
+scratch tree database (4 threads), repair included, and compared with
+signoff-02's own global-route stage:
+
+.. table:: Global-route stage after repair (ps, SS setup and FF hold)
+
+   ================  =========  =========  ====================  =============
+   Tree              Setup      Hold       Partition pins, SS    Registers, SS
+   ================  =========  =========  ====================  =============
+   signoff-02        +1.1       +5.4       298.3 to 347.6        mean 560.4
+   Column 3 ahead    +5.4       +7.0       324.2 to 348.2        mean 586.3
+   ================  =========  =========  ====================  =============
+
+Setup and hold came out better, and the pins' spread fell from 49.3 to
+24.0 ps. The change has not been through detailed routing, and signoff-02
+was built without it.
