@@ -33,6 +33,7 @@ unchecked.
    partition-13  partition  GDS (make)           +31.7     0      +5.3       0         537     n/a         ``partition-13-stray-groups.rst``
    signoff-01    partition  GDS (clean make)     +18.1     0      +6.7       0         0       5,287       ``signoff-01-clean-make.rst``
    partition-14  partition  ECO and GDS (make)   +17.6     0      +6.7       0         0       n/a         ``partition-14-eco-slew-mend.rst``
+   signoff-02    partition  signoff PASS         +22.7     0      +6.4       0         0       5,291       ``signoff-02-clean-make.rst``
    cluster-01    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-01-polygon.rst``
    cluster-02    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-02-mesh.rst``
    cluster-03    top        placement            +20.8     0      n/a        n/a       n/a     n/a         ``cluster-03-place.rst``

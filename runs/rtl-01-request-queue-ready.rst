@@ -30,7 +30,7 @@ Change
 ``cluster_request_ready`` now reaches only the pop, the count, the read
 pointer, the port's valid and its clock gate, and the credit register.
 Ports and behaviour at every port are unchanged; a bypassed beat also
-writes one free entry, which costs that entry's clock and 290 flops'
+writes one free entry, which costs that entry's clock and 289 flops'
 switching.
 
 Checks run
@@ -74,5 +74,17 @@ numbers 9, 13 and 92, on the same lines as before.
 (849 of 849) and branches 99.3% (271 of 273), the same two branches
 uncovered as before.
 
-The change has not been through layout when this record was written; its
-effect on the path is for the next top build to show.
+A review of the change, given the requirements and the change alone,
+worked ten cases through both queues in Icarus (reset with X inputs,
+exactly eight beats held with ready low, full queue with wrapped pointers,
+a bypass stream, a bypass into the slot of the next store, beats past the
+credit, ready at X, scan_en high with a beat held, and 200,000 random
+cycles with resets of 1 to 6 cycles in mid-traffic). Outputs were equal in
+every case. Entry clock pulses rose from 61,979 to 93,073 in the random
+run. A k-induction proof of the same comparison, with the clock gates
+modelled as enables, a 2-bit payload, ``scan_en`` at 0 and no ninth beat,
+passed at depth 12; neither its script nor its bench is committed. With
+``scan_en`` high the two differ in what the port loads, which only shift
+mode sees. ``cluster_request_ready`` still reaches the port's clock gate
+through the pop and port-load decisions, two cells shorter than the path
+that failed.

@@ -10,7 +10,7 @@ wakeup selection, a bank scheduler and the half-context refill scheme. The
 top routes lookup hints from four lookup engines, arbitrates spills to
 cluster memory and holds the APB registers.
 
-![Partition as routed, run signoff-01](runs/partition-route.png)
+![Partition as routed, run signoff-02](runs/partition-route.png)
 
 ![Top as routed, run cluster-15](runs/cluster-route.png)
 
@@ -28,16 +28,18 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 17, top 28 and 19 | `signoff run --only lock,design,bench,mutants` (bench-02) | b88395d |
 | Partition cells | about 27,000 | 30,510 synthesized at 32 contexts | synth-01 | 5b0619f |
 | Top's own cells | about 15,500 | 18,503 synthesized | cluster-10 | 5b0619f |
-| Partition setup at SS, 5% OCV, extracted | met | +18.1 ps (`signoff` slack, whole run on make's final database from a clean checkout) | signoff-01 | e961129 |
-| Partition hold at FF, extracted | met | +6.7 ps (`signoff` slack, same run) | signoff-01 | e961129 |
-| Partition slew at every corner | at most 320 ps | 5 pins over at every corner, worst 333.9 ps at FF, all on one net (`signoff` electrical) | signoff-01 | e961129 |
-| Partition clock edge at TT | at most 60 ps | worst 42.1 ps, none of 5,226 register clock pins over (`signoff` clocks, whole run) | signoff-01 | e961129 |
-| Partition routing | no violation | 0 router violations after 29 passes and after the ECO, `signoff` routing and drc pass | signoff-01 | e961129 |
-| Partition utilization | 53% at the start | 53.4% at floorplan, 55% placed, 58.3% routed | signoff-01 (`make check-layout-partition`) | e961129 |
-| SLVT share of cells | at most 28% | 2.6% of the partition (907 of 34,355) | signoff-01 (`make check-layout-partition`) | e961129 |
-| Layer R and C before routing against extraction | within 5% a layer | M2 to M5 and the clock wire within 2.6% | signoff-01 (`make check-layout-partition`) | e961129 |
-| Partition clock insertion at SS | 250 ps | 227.9 ps mean from the clock pin (190.4 to 281.2), extracted after detailed route; 275.6 ps with the SDC's BUFx2 at the port | signoff-01 (`make check-layout-partition` at 780d8d3) | e961129 |
-| Static IR drop, partition | 0.4% | 0.30% (`signoff` ir, whole run) | signoff-01 | e961129 |
+| Partition setup at SS, 5% OCV, extracted | met | +22.7 ps (`signoff` slack, whole run on make's final database from a clean checkout) | signoff-02 | 051f160 |
+| Partition hold at FF, extracted | met | +6.4 ps (`signoff` slack, same run) | signoff-02 | 051f160 |
+| Partition slew at every corner | at most 320 ps | none over, worst 261.7 ps at SS (`signoff` electrical) | signoff-02 | 051f160 |
+| Partition clock edge at TT | at most 60 ps | worst 46.6 ps, none of 5,226 register clock pins over (`signoff` clocks, whole run) | signoff-02 | 051f160 |
+| Partition routing | no violation | 0 router violations after 9 passes and after the ECO, `signoff` routing and drc pass | signoff-02 | 051f160 |
+| Partition utilization | 53% at the start | 53.4% at floorplan, 55% placed, 58.3% routed | signoff-02 (`make check-layout-partition`) | 051f160 |
+| SLVT share of cells | at most 28% | 2.6% of the partition (908 of 34,382) | signoff-02 (`make check-layout-partition`) | 051f160 |
+| Layer R and C before routing against extraction | within 5% a layer | partition M2 to M5 and the clock wire within 3.6% | signoff-02 (`make check-layout-partition`) | 051f160 |
+| Partition clock insertion at SS | 250 ps | 229.8 ps mean from the clock pin, extracted after detailed route; 278.2 ps with the SDC's BUFx2 at the port | signoff-02 (`make check-layout-partition`) | 051f160 |
+| Static IR drop, partition | 0.4% | 0.30% (`signoff` ir, whole run) | signoff-02 | 051f160 |
+| Partition stage margins | predicted slack within 40 ps of extracted, mean over the 200 worst endpoints | placement 52.6 ps (missed, the best single margin gives 51.5), clock tree 21.6 ps, global route 22.7 ps | signoff-02 (`make check-layout-partition`) | 051f160 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 items passed, every corner and mode (`signoff run`, whole, on make's final database) | signoff-02 | 051f160 |
 | Static IR drop, top | 1.6% | 0.99% VDD, 0.90% VSS (`signoff` ir, whole run on make's finished top, partition supply straps in pieces); 1.996% and 2.713% on cluster 14 before the pieces | cluster-15 | d463b2b |
 | Top placed setup at SS | no worse than -55 ps | -11.3 ps (TNS -90.2 ps) at the eight engine restore_ready inputs, ideal clocks, on the routed partition 11 views | cluster-14 | 3544486 |
 | Top global route | no overflow | no overflow (12.17%), -3.2 ps SS and +1.3 ps FF hold after repair, through make | cluster-15 | 22cea3d |
@@ -46,27 +48,23 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Top slew at every corner | at most 320 ps | 9 pins over at SS (worst 350.9 ps), 20 at FF (worst 327.1 ps), `signoff` electrical | cluster-15 | d463b2b |
 | Top clock edge at TT | at most 60 ps | worst 49.6 ps, no register clock pin over (`signoff` clocks); drc passes on the tool's 320 of 1,596 windows | cluster-15 | d463b2b |
 
-The design is not signed off. `make -j 2 signoff` from a clean checkout
-(run signoff-01, commit e961129) built the partition to GDS and views in
-just under four hours, and its whole `signoff run` fails only on slew: 5
-pins of one net at 333.9 ps against 320 ps (and on a pending row that
-nothing fails under any more). Setup, hold, clock edges, DRC, LVS, IR,
-gate-level simulation and the bench pass. The ECO now buffers the loads
-of such nets, which its repair had left because it decides on estimated
-wires, and run up to its route on the same database it did so with
-timing unchanged; no whole run has followed. The run's top stages were at
-global route when this was written, and the top's route, ECO and whole
-sign-off need about five hours more, so the run has no verdict for the
-top yet.
+The partition is signed off. `make signoff` from a clean checkout (run
+signoff-02) built it to GDS and views in 77 minutes, and its whole
+`signoff run` on make's final database gives SIGNOFF PASS in every corner
+and mode. Of its own checks, only the placement stage's margin misses (a
+mean error of 52.6 ps against 40). The same run's top was in detailed
+routing when this was written, so the top has no verdict from it yet.
 
 The top has been built by make to GDS in a clone on partition 12's views
 (run cluster-15), and its whole `signoff run` passes DRC, LVS, IR (0.99%),
 clock edges, routing, gate-level simulation, the bench and mutants, and
 fails on setup (-9.1 ps at SS from `cluster_request_ready`, review finding
-R12), on one hold endpoint (-22.0 ps at FF, which the ECO now mends with a
-delay cell) and on slew (9 pins at SS, 20 at FF). Column 3's partition
-clock comes 37 ps late, because its branch detours north over partition
-3. Every miss stands in `signoff/pending`.
+R12, which the request queue's change of run rtl-01 is meant to remove), on one hold
+endpoint (-22.0 ps at FF, which the ECO now mends with a delay cell) and
+on slew (9 pins at SS, 20 at FF). Column 3's partition clock comes 37 ps
+late, because its branch detours north over partition 3; the tree stage
+now builds column 3 a cell ahead (run cluster-17), which no routed top has
+yet. Every miss stands in `signoff/pending`.
 
 RTL freeze is declared at commit 5b0619f, and coverage runs in CI from that
 commit on. A later RTL change needs a reason from a report, a review or a
@@ -126,7 +124,7 @@ content of its inputs changes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module a file |
-| `tb/` | the self-checking top-level testbench and the four-state reset testbench |
+| `tb/` | the self-checking top-level testbench, the four-state reset testbench and the request queue's comparison bench |
 | `model/` | Murphi models of the protocol and pipeline, and the Python reference |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the project's OpenROAD stages |
@@ -134,5 +132,5 @@ content of its inputs changes.
 | `signoff/` | sign-off configurations, locked limits, partition budgets, pending list |
 | `doc/` | specification, interface and design review |
 | `runs/` | table of runs, the record of each run that decided something, and `signoff.csv`, written by `signoff run --record` |
-| `tools/` | stage stamps, scan shift, reset, flat timing, layout and IR checks |
+| `tools/` | stage stamps, scan shift, reset, flat timing, layout and IR checks, and the request queue's comparison against an earlier commit |
 | `tests/cases/` | the failing cases that each own check must reject |
