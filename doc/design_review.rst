@@ -12,8 +12,8 @@ budgets, and each fix is part of the Cirque-CSU specification. A finding is
 serious when its case loses or corrupts a context, deadlocks or misses a
 requirement, and minor when it costs area, time or consistency without loss.
 Findings R1 to R14 come from the plan review, M1 to M7 from the protocol
-models of section 2, and L1 from the top's layout runs, with the change it
-led to reviewed in the same way. S1 to S3 come from a second review of the
+models of section 2, and L1 and L2 from the top's layout runs, with the
+changes they led to reviewed in the same way. S1 to S3 come from a second review of the
 plan, and each had already been fixed in the specification. B1 comes from
 a testbench case written for a surviving mutant.
 
@@ -300,6 +300,21 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | ps over the top's part. Run      |
 |      |                                        |          |                                        | cluster-12: global route         |
 |      |                                        |          |                                        | converges. Open.                 |
++------+----------------------------------------+----------+----------------------------------------+----------------------------------+
+| L2   | cluster_request_ready still reached    | serious  | An entry loads every arriving beat at  | Run rtl-01: outputs equal to the |
+|      | the request queue's entry clock gates, |          | the write pointer, bypassed or not,    | freeze commit's queue over 1.2   |
+|      | through the pop, port-free and bypass  |          | since a beat is bypassed only with no  | million random cycles, and a     |
+|      | decisions (six cells). A gate's clock  |          | entry stored, and the port's source is | deliberately wrong queue fails;  |
+|      | pin comes about 196 ps ahead of the    |          | chosen by the stored count. Ready then | bench, mutants and coverage as   |
+|      | registers that the port's input delay  |          | reaches only the pop, the count, the   | before. A review of the change   |
+|      | is referred to, and the routed top     |          | read pointer, the port's valid and     | worked ten cases, reset in mid-  |
+|      | missed setup there by 9.1 ps at SS on  |          | clock gate, and the credit register.   | traffic among them, and found no |
+|      | 12 endpoints (run cluster-15).         |          |                                        | fault; ready still reaches the   |
+|      |                                        |          |                                        | port's clock gate. Run           |
+|      |                                        |          |                                        | signoff-02: the worst ready path |
+|      |                                        |          |                                        | after the tree ends at that      |
+|      |                                        |          |                                        | gate, +4.0 ps on the estimate.   |
+|      |                                        |          |                                        | Routed result: open.             |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | S1   | An engine with all eight threads       | serious  | None beyond the specification. A       | reviews run, task                |
 |      | resident takes restore B only once its |          | refill that waits for a staging slot   | refill_waits_for_save on engines |
