@@ -128,6 +128,23 @@ entries' gates.
 Stages took 5 minutes (floorplan), 3 (power grid), 6 (placement), 5
 (scan chains and clock tree) and 15 (global route) on 10 threads.
 
+While the top routed, three of its own checks that read only earlier
+stages ran in the clone, by make with those stages' databases marked as
+made (``-o``)::
+
+    check-ir-estimate         PASS  partition 0.055% (VDD and VSS) against
+                                    0.4%; top 1.353% VDD and 1.255% VSS
+                                    against 1.6%, at 17.0 mW of logic a
+                                    partition; the sparse-strap case fails
+    check-scan-cluster        PASS  5 top chains and 32 partition chains,
+                                    5,791 flops at the top, shifted in
+                                    Icarus; the swapped-SI case fails
+    check-scan-paths-cluster  PASS  37 scan_in and 37 scan_out ports, 5,791
+                                    SE pins in phase; the gated case fails
+
+The IR figures are the static estimate on the placed grids, with the
+SRAMs' 3 mW each, and are estimates.
+
 The top was in detailed routing when this record was last written (749
 violations after 11 passes, most of them between the west edge's port
 pins of ``cluster_response_data`` and the scan ports at y = 113 to 126 um).
