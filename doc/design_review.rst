@@ -142,7 +142,19 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | stage left 1,615 hold cells;     |
 |      |                                        |          |                                        | signoff finds one partition 3    |
 |      |                                        |          |                                        | input 22.0 ps short of hold at   |
-|      |                                        |          |                                        | FF (pending list).               |
+|      |                                        |          |                                        | FF (pending list). Run           |
+|      |                                        |          |                                        | signoff-02, the clean make: the  |
+|      |                                        |          |                                        | partition's insertion from its   |
+|      |                                        |          |                                        | pin is 229.8 ps at SS; the top's |
+|      |                                        |          |                                        | tree stage left 2,784 hold cells |
+|      |                                        |          |                                        | and global route added 136, and  |
+|      |                                        |          |                                        | with the register tree built 20  |
+|      |                                        |          |                                        | ps past the insertion, global    |
+|      |                                        |          |                                        | route read the registers of      |
+|      |                                        |          |                                        | columns 0 and 1 32 ps before the |
+|      |                                        |          |                                        | top's and those of column 3 up   |
+|      |                                        |          |                                        | to 17 ps after; its routed       |
+|      |                                        |          |                                        | figures are open.                |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | R10  | Four 3 mW SRAMs in 130 × 42 um draw    | serious  | The split is 0.4% in the partition and | Run partition-12: signoff ir on  |
 |      | about 2.2 W/mm², which scaled from the |          | 1.6% in the top. The top's M8 and M9   | make's final database gives      |
