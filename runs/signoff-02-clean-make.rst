@@ -145,6 +145,33 @@ made (``-o``)::
 The IR figures are the static estimate on the placed grids, with the
 SRAMs' 3 mW each, and are estimates.
 
-The top was in detailed routing when this record was last written (749
-violations after 11 passes, most of them between the west edge's port
-pins of ``cluster_response_data`` and the scan ports at y = 113 to 126 um).
+Detailed route
+--------------
+
+The top's detailed route began at 18:02 on 10 threads. Its counts after
+each pass were::
+
+    Number of violations = 16529, 4233, 4024, 1636, 1342, 1279, 1278,
+                           1117, 1116, 1031, 822, 749, 740, 667, 659,
+                           631, 627, 2979
+
+Cluster-15's route of the same top (6 threads) stood at 36 after its
+seventh pass. Here 1,112 of the 1,116 violations after the eighth pass,
+and nearly all later ones, lie within x = 0 to 7 um and y = 113 to 126 um,
+the west edge where the 74 scan ports (y = 117.7 to 121.8 um) and the
+start of ``cluster_response_data`` (from y = 121.9 um) stand on every
+second M4 and M6 track. The global-route database holds 555 cells in
+that 6 by 13 um box, 298 of them HB4xp67 hold cells and 92 input buffers.
+The hold cells are mostly on ``cluster_response_data`` (503 on its 256
+inputs, up to 3 a port), whose registers in the return path sit behind a
+clock gate. From the fifth pass the router ran on about one core, since
+the violations lay in one place.
+
+The clock tree stage put 2,784 hold cells into this top, against 1,615 in
+cluster-15. Where the extra cells stand against cluster-15's was not
+compared, since cluster-15's database no longer exists.
+
+The top was in detailed routing, in its 18th pass, when this record was
+last written, so the run has no verdict for the top. Its ECO, finishing stage, views, the top's sign-off and the
+top's remaining own checks (check-layout-cluster, check-flat-sta) did not
+run.
