@@ -167,6 +167,14 @@ inputs, up to 3 a port), whose registers in the return path sit behind a
 clock gate. From the fifth pass the router ran on about one core, since
 the violations lay in one place.
 
+A timing session on the clock-tree database (placement parasitics) shows
+why these inputs need hold cells. At FF the port's input delay is referred
+to a register clocked at 312.2 ps, while the return path's edge registers
+sit behind its port clock gate and are clocked at 388.2 ps, 76 ps later.
+On ``cluster_response_data[45]`` repair put two HB4xp67 (45.5 and 70.2 ps)
+into a path that needed about 49 ps, and the path then held with 67.0 ps
+to spare.
+
 The clock tree stage put 2,784 hold cells into this top, against 1,615 in
 cluster-15. Where the extra cells stand against cluster-15's was not
 compared, since cluster-15's database no longer exists.
