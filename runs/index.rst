@@ -34,6 +34,7 @@ unchecked.
    signoff-01    partition  GDS (clean make)     +18.1     0      +6.7       0         0       5,287       ``signoff-01-clean-make.rst``
    partition-14  partition  ECO and GDS (make)   +17.6     0      +6.7       0         0       n/a         ``partition-14-eco-slew-mend.rst``
    signoff-02    partition  signoff PASS         +22.7     0      +6.4       0         0       5,291       ``signoff-02-clean-make.rst``
+   signoff-02    top        detailed route       +1.1      0      +5.4       0         627     n/a         ``signoff-02-clean-make.rst``
    cluster-01    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-01-polygon.rst``
    cluster-02    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-02-mesh.rst``
    cluster-03    top        placement            +20.8     0      n/a        n/a       n/a     n/a         ``cluster-03-place.rst``
@@ -125,6 +126,10 @@ Notes on the table:
   stopped.
   The IR trials on cluster 14's routed database are in
   ``cluster-14-ir-trials.rst``.
+* signoff-02's partition figures are those of its whole ``signoff run``;
+  its top's are those of the global-route stage after repair, and its DRC
+  count is the router's after its 17th pass, when the record was written.
+  rtl-01 and cluster-17 have no timing of their own in the table.
 * cluster-07 and cluster-08 ran on partition views written, with the
   tree's insertion propagated, from the clock-tree database of a
   clean-checkout build made before partition 07 (LVT tree). cluster-09's overflow is that of the first global
@@ -136,4 +141,6 @@ RTL freeze
 The RTL is frozen at commit 5b0619f, the last change that the runs called
 for (the request queue's credit register, from flat timing of the top).
 Coverage runs in CI from that commit on, and a later RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. One change has followed,
+in the request queue at commit 3dbf865, for cluster-15's setup miss from
+``cluster_request_ready`` (run rtl-01, review L2).

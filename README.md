@@ -52,8 +52,12 @@ The partition is signed off. `make signoff` from a clean checkout (run
 signoff-02) built it to GDS and views in 77 minutes, and its whole
 `signoff run` on make's final database gives SIGNOFF PASS in every corner
 and mode. Of its own checks, only the placement stage's margin misses (a
-mean error of 52.6 ps against 40). The same run's top was in detailed
-routing when this was written, so the top has no verdict from it yet.
+mean error of 52.6 ps against 40). The same run's top reached global route
+with +1.1 ps of setup and +5.4 ps of hold and no overflow, but its
+detailed route converged slowly (627 violations after 17 passes) on a
+6 by 13 um box at the west edge, where hold cells on
+`cluster_response_data` crowd the scan and response ports. The top has no
+verdict from this run.
 
 The top has been built by make to GDS in a clone on partition 12's views
 (run cluster-15), and its whole `signoff run` passes DRC, LVS, IR (0.99%),
