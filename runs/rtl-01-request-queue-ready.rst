@@ -88,3 +88,10 @@ passed at depth 12; neither its script nor its bench is committed. With
 mode sees. ``cluster_request_ready`` still reaches the port's clock gate
 through the pop and port-load decisions, two cells shorter than the path
 that failed.
+
+Signoff-02's top was built on this RTL. Its worst path from
+``cluster_request_ready`` ended at the port register's clock gate after
+the clock tree (+4.0 ps on placement parasitics) and at
+``read_pointer[1]`` after global route and repair (+1.6 ps); no entry
+clock gate is on it. That run's top did not finish detailed routing, so
+the change has no extracted or sign-off figure yet.
