@@ -2,14 +2,17 @@ Signoff 02: make signoff from a clean checkout
 ==============================================
 
 Run: a fresh clone of commit 051f160 with an empty ``build/``, started at
-16:11 UTC on 2026-12-21, in three steps of one ``make`` run:
+16:11 UTC on 2026-12-21, in steps of one ``make`` run:
 
 1. ``make -j 1 partition-route partition-views THREADS=14 ROUTE_THREADS=14``;
 2. at commit e0de02d, pulled into the clone after step 1:
    ``make -j 2 signoff-partition cluster-route handoff THREADS=10
-   ROUTE_THREADS=12 SIGNOFF_THREADS=5``;
-3. ``make signoff -o signoff-partition SIGNOFF_THREADS=14``, to reuse the
-   partition's sign-off of step 2 and run the top's.
+   ROUTE_THREADS=12 SIGNOFF_THREADS=5``.
+
+The top's sign-off was to follow as ``make signoff -o signoff-partition
+SIGNOFF_THREADS=14``, reusing the partition's sign-off of step 2, once the
+top was built. The top was not built (see below), so that step did not
+run.
 
 ``ROUTE_THREADS`` was given in steps 1 and 2, but no rule reads it, so
 detailed routing ran on ``THREADS``.
@@ -56,7 +59,8 @@ The finishing stage's extraction gave +9.6 ps at SS and +5.3 ps of hold at
 FF, and a worst slew of 261.7 ps against the 320 ps limit. The partition
 was at GDS and views at 17:28 UTC, 77 minutes after the start, on
 15 cores with nothing else running. ``runs/partition-route.png`` and
-``runs/partition-congestion.png`` are this run's, drawn by their make rules.
+``runs/partition-congestion.png`` are this run's, drawn with their make
+rules' commands.
 
 Partition sign-off
 ------------------
@@ -136,9 +140,9 @@ made (``-o``)::
                                     0.4%; top 1.353% VDD and 1.255% VSS
                                     against 1.6%, at 17.0 mW of logic a
                                     partition; the sparse-strap case fails
-    check-scan-cluster        PASS  5 top chains and 32 partition chains,
-                                    5,791 flops at the top, shifted in
-                                    Icarus; the swapped-SI case fails
+    check-scan-cluster        PASS  the top's 5 chains, 5,791 flops,
+                                    shifted in Icarus; the swapped-SI case
+                                    fails
     check-scan-paths-cluster  PASS  37 scan_in and 37 scan_out ports, 5,791
                                     SE pins in phase; the gated case fails
 
@@ -162,8 +166,8 @@ the west edge where the 74 scan ports (y = 117.7 to 121.8 um) and the
 start of ``cluster_response_data`` (from y = 121.9 um) stand on every
 second M4 and M6 track. The global-route database holds 555 cells in
 that 6 by 13 um box, 298 of them HB4xp67 hold cells and 92 input buffers.
-The hold cells are mostly on ``cluster_response_data`` (503 on its 256
-inputs, up to 3 a port), whose registers in the return path sit behind a
+Across the top, 503 hold cells stand on ``cluster_response_data``'s 256
+inputs (up to 3 a port), whose registers in the return path sit behind a
 clock gate. From the fifth pass the router ran on about one core, since
 the violations lay in one place.
 
@@ -180,6 +184,6 @@ cluster-15. Where the extra cells stand against cluster-15's was not
 compared, since cluster-15's database no longer exists.
 
 The top was in detailed routing, in its 18th pass, when this record was
-last written, so the run has no verdict for the top. Its ECO, finishing stage, views, the top's sign-off and the
-top's remaining own checks (check-layout-cluster, check-flat-sta) did not
-run.
+last written, so the run has no verdict for the top. Its ECO, finishing
+stage, views, the top's sign-off and the top's remaining own checks
+(check-layout-cluster, check-flat-sta) did not run.
