@@ -180,8 +180,10 @@ into a path that needed about 49 ps, and the path then held with 67.0 ps
 to spare.
 
 The clock tree stage put 2,784 hold cells into this top, against 1,615 in
-cluster-15. Where the extra cells stand against cluster-15's was not
-compared, since cluster-15's database no longer exists.
+cluster-15 and 2,585 in cluster-14, whose route stood at 2 after 8
+passes, so the count alone does not explain the hot spot. Where the cells
+stand against those runs' was not compared, since their databases no
+longer exist.
 
 The top was in detailed routing, in its 18th pass, when this record was
 last written, so the run has no verdict for the top. Its ECO, finishing
