@@ -157,7 +157,7 @@ each pass were::
 
     Number of violations = 16529, 4233, 4024, 1636, 1342, 1279, 1278,
                            1117, 1116, 1031, 822, 749, 740, 667, 659,
-                           631, 627, 2979
+                           631, 627, 2979, 1131, 811, 756
 
 Cluster-15's route of the same top (6 threads) stood at 36 after its
 seventh pass. Here 1,112 of the 1,116 violations after the eighth pass,
@@ -185,7 +185,7 @@ passes, so the count alone does not explain the hot spot. Where the cells
 stand against those runs' was not compared, since their databases no
 longer exist.
 
-The top was in detailed routing, in its 18th pass, when this record was
-last written, so the run has no verdict for the top. Its ECO, finishing
+The top was in detailed routing, in its 22nd pass (2 h 45 min in, the
+later passes about 9 minutes each), when this record was last written, so the run has no verdict for the top. Its ECO, finishing
 stage, views, the top's sign-off and the top's remaining own checks
 (check-layout-cluster, check-flat-sta) did not run.
