@@ -1,12 +1,6 @@
 // ----------------------------------------------------------------------------
 // csu_request_queue_diff_tb.sv : request queue against an earlier version
 // ----------------------------------------------------------------------------
-// Drives queue_before and queue_after (two versions of the request queue,
-// renamed by tools/request_queue_diff.sh) with the same random beats and
-// ready, and compares every output at each edge: valid and beat_pop always,
-// the payload while valid. Beats arrive only while fewer than eight are in
-// the queue and its port, as the arbiter's credit allows. Rates of valid and
-// ready change every 2,000 cycles.
 module csu_request_queue_diff_tb;
   import csu_pkg::*;
   localparam int W = 1 + ENGINE_WIDTH + 2 + PRIORITY_WIDTH + TAG_WIDTH + BEAT_WIDTH;
@@ -45,6 +39,7 @@ module csu_request_queue_diff_tb;
         if (mismatches < 5) $display("MISMATCH cycle %0d valid %b/%b pop %b/%b", cycle, v_b, v_a, pop_b, pop_a);
       end
       ready = ($urandom % 100) < ready_pct;
+      // Beats only within the arbiter's credit of eight
       beat_valid = (outstanding < 8) && (($urandom % 100) < valid_pct);
       for (int w = 0; w < W; w += 32) beat[w +: 32] = $urandom;
       @(posedge core_clk);

@@ -2,11 +2,7 @@
 # ----------------------------------------------------------------------------
 # request_queue_diff.sh : the request queue's outputs against an earlier commit
 # ----------------------------------------------------------------------------
-# Usage: tools/request_queue_diff.sh COMMIT [--bad]
-# Simulates the queue of COMMIT beside the working tree's in Icarus, 400,000
-# cycles for each of three seeds, and fails on any output that differs. With
-# --bad the working tree's entries load on every beat, whatever the write
-# pointer, and the run must fail.
+# With --bad every entry loads on every beat, and the run must fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 commit=$1
