@@ -65,7 +65,40 @@ foreach tie [list $::tie_low $::tie_high] {
   repair_tie_fanout $library/$cell/$pin
 }
 
+# West port band
+# The cluster memory response and scan ports stand on every second M4 and
+# M6 track of the west edge, 18 a micron. Placement packed their input
+# buffers and capture registers at 60 to 70% beside them, hold repair then
+# added two delay cells an input, and the first 5 um reached 86%. Detailed
+# routing stopped there at 756 violations after 21 passes (signoff-02). A
+# partial blockage holds the band beside the ports to a lower density while
+# the placer runs, so the room is left for the delay cells. It is removed
+# before legalization, which would take it for a keep-out.
+set block [ord::get_db_block]
+set band_low ""
+set band_high ""
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box xMin] == [[$block getDieArea] xMin]} {
+      set band_low  [expr {$band_low eq "" ? [$box yMin] : min($band_low, [$box yMin])}]
+      set band_high [expr {$band_high eq "" ? [$box yMax] : max($band_high, [$box yMax])}]
+    }
+  }
+}
+set band_width   [setting WEST_BAND_WIDTH 15.0]
+set band_density [setting WEST_BAND_DENSITY 40]
+create_blockage -max_density $band_density -region [list \
+  [ord::dbu_to_microns [[$block getCoreArea] xMin]] [ord::dbu_to_microns $band_low] \
+  [expr {[ord::dbu_to_microns [[$block getCoreArea] xMin]] + $band_width}] [ord::dbu_to_microns $band_high]]
+
 global_placement -timing_driven -routability_driven -density 0.60
+
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # ============================================================================
 # Hint tag stage
@@ -78,7 +111,6 @@ global_placement -timing_driven -routability_driven -density 0.60
 # loads, with the inverter that synthesis puts after its QN. The buffers
 # that timing-driven placement left on those nets are removed, since they
 # stand where the register was, and repair buffers the nets again.
-set block [ord::get_db_block]
 notch_geometry
 
 proc net_driver {net} {
