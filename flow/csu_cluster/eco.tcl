@@ -96,6 +96,55 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
     }
   }
 
+  # Single distant loads
+  # A buffer at the load, as the mend above puts it, leaves the long wire on
+  # the weak driver, and signoff-03 kept fill_valid[7], three hint lane
+  # valids and one port buffer's net over the slew limit. A net over the
+  # limit with one load and a standard-cell driver therefore gets a BUFx6f
+  # beside the driver. Partition outputs are left, since no row lies beside
+  # those pins. This runs last, because the timer keeps the extracted wire
+  # on the driver's side until the net is routed again. Nets come from the
+  # timer's pins, since odb keeps the brackets of bus names escaped.
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set slew_nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin ne "NULL" && $pin ne "" && [$pin net] ne "NULL" && [$pin net] ne ""} {
+        dict set slew_nets [get_full_name [$pin net]] [$pin net]
+      }
+    }
+  }
+  set driver_buffer [lindex [get_lib_cells BUFx6f_ASAP7_75t_R] 0]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver_buffers 0
+  dict for {name net} $slew_nets {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} {
+      continue
+    }
+    set drivers {}
+    set loads [llength [$db_net getBTerms]]
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {[llength $drivers] != 1 || $loads != 1 || [[[[lindex $drivers 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [[lindex $drivers 0] getAvgXY] found x y
+    insert_buffer -buffer_cell $driver_buffer -net $net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_driver_$driver_buffers -net_name slew_driver_net_$driver_buffers
+    incr driver_buffers
+  }
+  utl::info FLW 547 "$driver_buffers buffers put beside the drivers of nets over the slew limit with one load"
+
   # Cells that kept their master and place are held while the new and
   # resized ones are legalized. A resized cell held where it stood overlapped
   # its neighbour on the partition (partition 09), so it is free to move.
