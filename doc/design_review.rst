@@ -154,7 +154,19 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | columns 0 and 1 32 ps before the |
 |      |                                        |          |                                        | top's and those of column 3 up   |
 |      |                                        |          |                                        | to 17 ps after; its routed       |
-|      |                                        |          |                                        | figures are open.                |
+|      |                                        |          |                                        | figures are open. Run            |
+|      |                                        |          |                                        | signoff-04, make's routed top    |
+|      |                                        |          |                                        | with column 3's own branch       |
+|      |                                        |          |                                        | buffer: partition pins at 338.2  |
+|      |                                        |          |                                        | to 367.7 ps at SS, partition     |
+|      |                                        |          |                                        | registers -9.2 to +18.9 ps from  |
+|      |                                        |          |                                        | the top's at SS against 25 ps,   |
+|      |                                        |          |                                        | signoff slack +10.7 ps setup and |
+|      |                                        |          |                                        | +4.5 ps hold, and flat timing on |
+|      |                                        |          |                                        | the routed netlists +16.7 ps     |
+|      |                                        |          |                                        | setup at SS and +4.8 ps hold at  |
+|      |                                        |          |                                        | FF. The top holds 2,319 hold     |
+|      |                                        |          |                                        | cells.                           |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | R10  | Four 3 mW SRAMs in 130 × 42 um draw    | serious  | The split is 0.4% in the partition and | Run partition-12: signoff ir on  |
 |      | about 2.2 W/mm², which scaled from the |          | 1.6% in the top. The top's M8 and M9   | make's final database gives      |
@@ -311,7 +323,17 @@ The table gives each finding with its fix and the test or run that covers it.
 |      |                                        |          |                                        | to 98.6 ps and hint up to 134.3  |
 |      |                                        |          |                                        | ps over the top's part. Run      |
 |      |                                        |          |                                        | cluster-12: global route         |
-|      |                                        |          |                                        | converges. Open.                 |
+|      |                                        |          |                                        | converges. Run signoff-03,       |
+|      |                                        |          |                                        | routed and extracted: 13 nets    |
+|      |                                        |          |                                        | from partitions 3 and 7 into     |
+|      |                                        |          |                                        | column 3's stage at the face     |
+|      |                                        |          |                                        | leave the crowded half-spines,   |
+|      |                                        |          |                                        | run over partition 3 on M6 and   |
+|      |                                        |          |                                        | M7 and come back down the        |
+|      |                                        |          |                                        | channel with 28 to 49 fF of      |
+|      |                                        |          |                                        | wire, and stand 4 to 197 ps over |
+|      |                                        |          |                                        | the 320 ps slew limit at SS      |
+|      |                                        |          |                                        | (pending list). Open.            |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 | L2   | cluster_request_ready still reached    | serious  | An entry loads every arriving beat at  | Run rtl-01: outputs equal to the |
 |      | the request queue's entry clock gates, |          | the write pointer, bypassed or not,    | freeze commit's queue over 1.2   |

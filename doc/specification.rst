@@ -748,6 +748,15 @@ The strips hold one buffer for each top port. The west edge carries 742 pins
 edge on every second M4 and M6 track and are centred on the spine. The 132
 hint pins sit on the notch edges.
 
+Each cluster memory input needs two or three hold delay cells at FF, because
+the 5% OCV falls on a register clock that arrives about 580 ps after the
+port at SS. While the placer runs, the 15 um band beside the west pins is
+therefore held to 40% density, and the delay cells fill it afterwards. With
+the band left to the placer, the tree stage filled the first 5 um to 86%,
+and detailed routing stopped at 756 violations there (run signoff-02). With
+the band held, the same top routed to no violation in 17 passes (run
+signoff-03).
+
 11.3 Layers
 -----------
 

@@ -35,6 +35,8 @@ unchecked.
    partition-14  partition  ECO and GDS (make)   +17.6     0      +6.7       0         0       n/a         ``partition-14-eco-slew-mend.rst``
    signoff-02    partition  signoff PASS         +22.7     0      +6.4       0         0       5,291       ``signoff-02-clean-make.rst``
    signoff-02    top        detailed route       +1.1      0      +5.4       0         627     n/a         ``signoff-02-clean-make.rst``
+   signoff-03    top        signoff (fail)       +10.3     0      +3.4       0         0       4,566       ``signoff-03-west-port-band.rst``
+   signoff-04    top        signoff (open)       +10.7     0      +4.5       0         0       4,566       ``signoff-04-eco-driver-buffers.rst``
    cluster-01    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-01-polygon.rst``
    cluster-02    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-02-mesh.rst``
    cluster-03    top        placement            +20.8     0      n/a        n/a       n/a     n/a         ``cluster-03-place.rst``
@@ -130,6 +132,14 @@ Notes on the table:
   its top's are those of the global-route stage after repair, and its DRC
   count is the router's after its 17th pass, when the record was written.
   rtl-01 and cluster-17 have no timing of their own in the table.
+* signoff-03 is make's top from placement on, in signoff-02's clone at
+  7633f4b, with the partition and its sign-off kept from signoff-02. Its
+  timing is that of its whole ``signoff run`` (setup at SS, hold at FF),
+  its DRC count the ECO router's own (signoff's drc passes), and its area
+  signoff's cell area of the top's own cells. The run's verdict was FAIL
+  on a stale pending row (slack) and open on electrical.
+* signoff-04 is make's ECO and every later top step, at e9fcebf, on
+  signoff-03's routed top. Its columns read as signoff-03's.
 * cluster-07 and cluster-08 ran on partition views written, with the
   tree's insertion propagated, from the clock-tree database of a
   clean-checkout build made before partition 07 (LVT tree). cluster-09's overflow is that of the first global

@@ -172,7 +172,10 @@ clock gate. From the fifth pass the router ran on about one core, since
 the violations lay in one place.
 
 A timing session on the clock-tree database (placement parasitics) shows
-why these inputs need hold cells. At FF the port's input delay is referred
+why these inputs need hold cells. (That session read the SDC before it
+estimated the wires, so the SDC chose its reference register on arrivals
+without wires; run signoff-03 gives the figures with the estimate read
+first.) At FF the port's input delay is referred
 to a register clocked at 312.2 ps, while the return path's edge registers
 sit behind its port clock gate and are clocked at 388.2 ps, 76 ps later.
 On ``cluster_response_data[45]`` repair put two HB4xp67 (45.5 and 70.2 ps)

@@ -12,7 +12,7 @@ cluster memory and holds the APB registers.
 
 ![Partition as routed, run signoff-02](runs/partition-route.png)
 
-![Top as routed, run cluster-15](runs/cluster-route.png)
+![Top as routed, run signoff-04](runs/cluster-route.png)
 
 ## Targets and results
 
@@ -40,35 +40,36 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Static IR drop, partition | 0.4% | 0.30% (`signoff` ir, whole run) | signoff-02 | 051f160 |
 | Partition stage margins | predicted slack within 40 ps of extracted, mean over the 200 worst endpoints | placement 52.6 ps (missed, the best single margin gives 51.5), clock tree 21.6 ps, global route 22.7 ps | signoff-02 (`make check-layout-partition`) | 051f160 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 items passed, every corner and mode (`signoff run`, whole, on make's final database) | signoff-02 | 051f160 |
-| Static IR drop, top | 1.6% | 0.99% VDD, 0.90% VSS (`signoff` ir, whole run on make's finished top, partition supply straps in pieces); 1.996% and 2.713% on cluster 14 before the pieces | cluster-15 | d463b2b |
-| Top placed setup at SS | no worse than -55 ps | -11.3 ps (TNS -90.2 ps) at the eight engine restore_ready inputs, ideal clocks, on the routed partition 11 views | cluster-14 | 3544486 |
-| Top global route | no overflow | no overflow (12.17%), -3.2 ps SS and +1.3 ps FF hold after repair, through make | cluster-15 | 22cea3d |
-| Top routing | no violation | through make, no router violation after 32 passes (146 min on 6 threads), and none after the ECO's 6 passes; `signoff` routing passes | cluster-15 | d463b2b |
-| Top setup at SS and hold at FF, extracted | met | -9.1 ps SS (12 endpoints, `cluster_request_ready` into the request queue's clock gates) and -22.0 ps FF (1 endpoint, `engine3_restore_ready` into partition 3), `signoff` slack after make's ECO | cluster-15 | d463b2b |
-| Top slew at every corner | at most 320 ps | 9 pins over at SS (worst 350.9 ps), 20 at FF (worst 327.1 ps), `signoff` electrical | cluster-15 | d463b2b |
-| Top clock edge at TT | at most 60 ps | worst 49.6 ps, no register clock pin over (`signoff` clocks); drc passes on the tool's 320 of 1,596 windows | cluster-15 | d463b2b |
+| Static IR drop, top | 1.6% | 1.01% VDD, 0.86% VSS (`signoff` ir, whole run on make's final top, partition supply straps in pieces) | signoff-04 | e9fcebf |
+| Top placed setup at SS | no worse than -55 ps | -3.5 ps (TNS -25.5 ps) at the eight engine restore_ready partition pins, ideal clocks | signoff-03 | 7633f4b |
+| Top global route | no overflow | no overflow, -0.1 ps SS and +1.2 ps FF hold after one repair round, through make | signoff-03 | 7633f4b |
+| Top routing | no violation | through make, no router violation after 17 passes (79 min on 14 threads), and none after the ECO's 6 passes; `signoff` routing passes, and drc on the tool's 320 of 1,596 windows | signoff-03, signoff-04 | e9fcebf |
+| Top setup at SS and hold at FF, extracted | met | +10.7 ps SS (`cluster_response_tag[21]` into its edge register) and +4.5 ps FF (`engine7_save_data[233]` into partition 7), `signoff` slack, whole run, both modes | signoff-04 | e9fcebf |
+| Top slew at every corner | at most 320 ps | 13 pins over at SS (worst 516.6 ps), one at TT (420.1 ps) and one at FF (375.4 ps), `signoff` electrical; 12 of them on partition 3 and 7 outputs routed around the half-spines beside the notch | signoff-04 | e9fcebf |
+| Top clock edge at TT | at most 60 ps | no register clock pin over, and port registers within their skew limit (`signoff` clocks, 16 of 16 items) | signoff-04 | e9fcebf |
+| Flat timing across the hierarchy | met | SS setup +16.7 ps, FF hold +4.8 ps on both routed netlists and their SPEF (`make check-flat-sta`) | signoff-04 | e9fcebf |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 items passed, electrical open (`signoff run`, whole, on make's final top) | signoff-04 | e9fcebf |
 
 The partition is signed off. `make signoff` from a clean checkout (run
 signoff-02) built it to GDS and views in 77 minutes, and its whole
 `signoff run` on make's final database gives SIGNOFF PASS in every corner
 and mode. Of its own checks, only the placement stage's margin misses (a
-mean error of 52.6 ps against 40). The same run's top reached global route
-with +1.1 ps of setup and +5.4 ps of hold and no overflow, but its
-detailed route converged slowly (627 violations after 17 passes) on a
-6 by 13 um box at the west edge, where hold cells on
-`cluster_response_data` crowd the scan and response ports. The top has no
-verdict from this run.
+mean error of 52.6 ps against 40).
 
-The top has been built by make to GDS in a clone on partition 12's views
-(run cluster-15), and its whole `signoff run` passes DRC, LVS, IR (0.99%),
-clock edges, routing, gate-level simulation, the bench and mutants, and
-fails on setup (-9.1 ps at SS from `cluster_request_ready`, review finding
-R12, which the request queue's change of run rtl-01 is meant to remove), on one hold
-endpoint (-22.0 ps at FF, which the ECO now mends with a delay cell) and
-on slew (9 pins at SS, 20 at FF). Column 3's partition clock comes 37 ps
-late, because its branch detours north over partition 3; the tree stage
-now builds column 3 a cell ahead (run cluster-17), which no routed top has
-yet. Every miss stands in `signoff/pending`.
+The top is not signed off. In the same clone, make rebuilt it from
+placement with the 15 um band beside the west ports held to 40% density
+while the placer runs, which leaves room for the inputs' hold cells. It
+routed to no violation in 17 passes (run signoff-03), where signoff-02's
+route had stopped at 756 violations beside those ports. After the ECO
+(run signoff-04) its whole `signoff run` passes setup (+10.7 ps at SS),
+hold (+4.5 ps at FF), DRC, LVS, IR, clock edges, routing, gate-level
+simulation, the bench and mutants, and stays open on slew alone: 13 pins
+at SS, 12 of them on nets that partitions 3 and 7 drive into column 3's
+stage, which the router takes around the crowded half-spines beside the
+notch (design review L1). Of the top's own checks, flat timing across
+the hierarchy passes and the layout check stays open (utilization without
+bounds, M7 capacitance, the placement margin). Every miss stands in
+`signoff/pending`.
 
 RTL freeze is declared at commit 5b0619f, and coverage runs in CI from that
 commit on. A later RTL change needs a reason from a report, a review or a
