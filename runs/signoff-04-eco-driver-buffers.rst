@@ -74,9 +74,39 @@ through ``fill_valid[7]``, whose slow edge the driver's buffer removed.
 partition's SIGNOFF PASS and own checks from signoff-02, the top's
 SIGNOFF OPEN, and the open own checks listed in ``signoff/pending``.
 
+Half-spines
+-----------
+
+The routed top's DEF shows how full the half-spines beside the notch
+are. Horizontal wires crossing x = 430 to 450 um, where the nets of both
+east partitions have gathered, against the half-spine's raw tracks
+(power rails and the global router's 15% reserve on M2 to M5 not taken
+off):
+
+.. table:: Wires across the upper half-spine near the notch's face
+
+   =====  ======  ================
+   Layer  Tracks  Wires at x = 430
+                  to 450 um
+   =====  ======  ================
+   M2     338     207 to 210
+   M4     253     186 to 196
+   M6     190     137 to 148
+   =====  ======  ================
+
+The lower half-spine reads the same within 8%. A scratch global route of
+signoff-03's tree database (3 threads, the stage's layer adjustments)
+gave ``spill_data[985]`` a guide of 61.6 um, so its 250 um route is the
+detailed router's detour, not the global router's. The other 11 nets'
+guides are 79.8 to 178.4 um long, because their pins stand far east on
+partitions 3 and 7, so even routes that kept to their guides would leave
+several of them near the limit behind the partition's output buffer,
+which is sized for the specification's 10 fF.
+
 Unchecked
 ---------
 
-Whether a route through the half-spines exists for the 13 nets was not
-tried: a global route that sees the congestion chose the detours, and
-freeing the half-spines is a floorplan change (design review L1).
+No detailed route was tried for these nets alone, and no partition with
+stronger output buffers was built. A trial of the same global route with
+the reserve lifted in the half-spines stopped on a region that reached
+past the die (GRT-0066) and was not repeated.
