@@ -54,6 +54,8 @@ unchecked.
    cluster-15    top        GDS (make, clone)    -9.1      -51.5  -22.0      0         0       n/a         ``cluster-15-pin-pieces.rst``
    cluster-16    top        ECO route (stop)     n/a       n/a    n/a        n/a       3,507   n/a         ``cluster-16-eco-slew-margin.rst``
    cluster-17    top        trial global route   n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-17-column3-branch.rst``
+   cluster-18    top        ECO trial (signoff)  +10.3     0      +4.7       0         0       n/a         ``cluster-18-eco-partition-drivers.rst``
+   cluster-19    top        ECO trial (signoff)  +10.7     0      +4.6       0         0       n/a         ``cluster-18-eco-partition-drivers.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:
@@ -140,6 +142,10 @@ Notes on the table:
   on a stale pending row (slack) and open on electrical.
 * signoff-04 is make's ECO and every later top step, at e9fcebf, on
   signoff-03's routed top. Its columns read as signoff-03's.
+* cluster-18 and cluster-19 are make's ECO and finishing stage with the
+  changed ECO on signoff-03's routed top, in that run's clone; their
+  timing is from ``signoff run --only slack,electrical``, their DRC count
+  the ECO router's own.
 * cluster-07 and cluster-08 ran on partition views written, with the
   tree's insertion propagated, from the clock-tree database of a
   clean-checkout build made before partition 07 (LVT tree). cluster-09's overflow is that of the first global

@@ -82,6 +82,62 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # rebuffered five wide nets that met them, and the router stalled on the
   # new nets at 485 violations.
   global_route -start_incremental
+  # The drivers of nets over the slew limit are taken here, before the
+  # mends below. After them the timer keeps each extracted wire on the
+  # driver's side of a new buffer, and in signoff-04 net2740, from a port
+  # buffer to the slew mend's buffer at its only load, showed no violation
+  # to the driver step and kept 342.4 ps over 40.9 fF of wire. Drivers come
+  # from the timer's pins, since odb keeps the brackets of bus names escaped.
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set slew_drivers {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin ne "NULL" && $pin ne "" && [$pin net] ne "NULL" && [$pin net] ne ""} {
+        foreach driver [sta::net_driver_pins [$pin net]] {
+          dict set slew_drivers [get_full_name $driver] 1
+        }
+      }
+    }
+  }
+  # Signoff's extraction reads these wires a little heavier than the
+  # flow's: in run cluster-18, status_writearound_sent[3] met the limit
+  # here and read 331.8 ps in signoff. Two-pin nets whose standard-cell
+  # load lies at least DRIVER_BUFFER_DISTANCE from the driver and reads
+  # over DRIVER_BUFFER_SLEW (288 ps, 90% of the 320 ps limit) are taken
+  # too. Partition inputs are left out: the views give them no limit, and a
+  # buffer at the driver does not shorten their wires (signoff/pending).
+  set near [ord::microns_to_dbu [setting DRIVER_BUFFER_DISTANCE 40]]
+  set slew_margin [setting DRIVER_BUFFER_SLEW 288]
+  foreach db_net [$block getNets] {
+    if {[$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL"
+        || [llength [$db_net getBTerms]] != 0 || [llength [$db_net getITerms]] != 2} {
+      continue
+    }
+    lassign [$db_net getITerms] driver load
+    if {![$driver isOutputSignal]} {
+      lassign [list $load $driver] driver load
+    }
+    if {![$driver isOutputSignal] || ![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    lassign [$load getAvgXY] found load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) < $near} {
+      continue
+    }
+    set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq "" || [get_property $pin slew_max] <= $slew_margin} {
+      continue
+    }
+    foreach driver_pin [sta::net_driver_pins [$pin net]] {
+      dict set slew_drivers [get_full_name $driver_pin] 1
+    }
+  }
+  utl::info FLW 549 "[dict size $slew_drivers] drivers of nets over the slew limit or near it on long two-pin routes"
+
   # Nets over the slew limit on the extracted wires get their buffers
   # first, while the extraction is still what the timer reads.
   if {$electrical > 0} {
@@ -99,48 +155,76 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # Single distant loads
   # A buffer at the load, as the mend above puts it, leaves the long wire on
   # the weak driver, and signoff-03 kept fill_valid[7], three hint lane
-  # valids and one port buffer's net over the slew limit. A net over the
-  # limit with one load and a standard-cell driver therefore gets a BUFx6f
-  # beside the driver. Partition outputs are left, since no row lies beside
-  # those pins. This runs last, because the timer keeps the extracted wire
-  # on the driver's side until the net is routed again. Nets come from the
-  # timer's pins, since odb keeps the brackets of bus names escaped.
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set text [utl::teeStringEnd]
-  set slew_nets {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-      set pin [sta::find_pin $name]
-      if {$pin ne "NULL" && $pin ne "" && [$pin net] ne "NULL" && [$pin net] ne ""} {
-        dict set slew_nets [get_full_name [$pin net]] [$pin net]
-      }
-    }
-  }
+  # valids and one port buffer's net over the slew limit. A net that was
+  # over the limit and, after the mends, has one load at least 40 um
+  # (DRIVER_BUFFER_DISTANCE) from its driver therefore gets a BUFx6f beside
+  # the driver. 40 um of wire is about 8 fF on M4 to M6 (0.18 to 0.2 fF/um),
+  # inside the 10 fF that the partition outputs are sized for; a nearer
+  # load is one that the mend or repair has buffered already. This runs
+  # last, because the timer keeps the extracted wire on the driver's side
+  # until the net is routed again.
+  # Partition outputs get one too. Signoff-04 kept 12 nets that partitions
+  # 3 and 7 drive into column 3's stage and the status counters, 28 to 49 fF
+  # of wire behind output buffers sized for 10 fF. Their buffer is put 1 um
+  # off the partition's edge beside the pin; where that falls in a half-spine
+  # beside the notch, clear_notch_sides moves it to the notch's face at the
+  # same height, which the route passes on its way west, and the gap at the
+  # partitions' clock pin keeps the one whose pin lies in it.
   set driver_buffer [lindex [get_lib_cells BUFx6f_ASAP7_75t_R] 0]
   set dbu [$block getDbUnitsPerMicron]
+  set offset [ord::microns_to_dbu 1.0]
   set driver_buffers 0
-  dict for {name net} $slew_nets {
+  foreach name [dict keys $slew_drivers] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq "" || [$pin net] eq "NULL" || [$pin net] eq ""} {
+      continue
+    }
+    set net [$pin net]
     set db_net [sta::sta_to_db_net $net]
     if {[$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} {
       continue
     }
     set drivers {}
-    set loads [llength [$db_net getBTerms]]
+    set loads {}
+    foreach bterm [$db_net getBTerms] {
+      set box [$bterm getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
     foreach iterm [$db_net getITerms] {
       if {[$iterm isOutputSignal]} {
         lappend drivers $iterm
       } elseif {[$iterm isInputSignal]} {
-        incr loads
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y]
       }
     }
-    if {[llength $drivers] != 1 || $loads != 1 || [[[[lindex $drivers 0] getInst] getMaster] isBlock]} {
+    if {[llength $drivers] != 1 || [llength $loads] != 1} {
       continue
     }
-    lassign [[lindex $drivers 0] getAvgXY] found x y
+    set driver [lindex $drivers 0]
+    lassign [$driver getAvgXY] found x y
+    # A load that the mend or repair has brought near the driver needs
+    # nothing more.
+    lassign [lindex $loads 0] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) < $near} {
+      continue
+    }
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      # Out across the partition's edge nearest to the pin.
+      set box [[$driver getInst] getBBox]
+      set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                     [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+      switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { set x [expr {[$box xMin] - $offset}] }
+        1 { set x [expr {[$box xMax] + $offset}] }
+        2 { set y [expr {[$box yMin] - $offset}] }
+        3 { set y [expr {[$box yMax] + $offset}] }
+      }
+    }
     insert_buffer -buffer_cell $driver_buffer -net $net \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name slew_driver_$driver_buffers -net_name slew_driver_net_$driver_buffers
+    utl::info FLW 548 "[get_full_name $net]: slew_driver_$driver_buffers beside $name"
     incr driver_buffers
   }
   utl::info FLW 547 "$driver_buffers buffers put beside the drivers of nets over the slew limit with one load"
