@@ -56,6 +56,7 @@ unchecked.
    cluster-17    top        trial global route   n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-17-column3-branch.rst``
    cluster-18    top        ECO trial (signoff)  +10.3     0      +4.7       0         0       n/a         ``cluster-18-eco-partition-drivers.rst``
    cluster-19    top        ECO trial (signoff)  +10.7     0      +4.6       0         0       n/a         ``cluster-18-eco-partition-drivers.rst``
+   cluster-20    top        trial global route   -3.7      -3.7   +1.3       0         n/a     n/a         ``cluster-20-view-input-limits.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:

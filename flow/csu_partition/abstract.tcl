@@ -57,6 +57,31 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name csu_partition_$corner \
   $views_dir/csu_partition_$corner.lib
 
+# Input slew limit
+# write_timing_model gives the input pins no max_transition, so neither the
+# top's repair nor signoff's electrical check held the wires into a
+# partition to the 320 ps limit that holds at every other pin. On
+# cluster-19's top, 435 partition inputs read over 320 ps at SS, up to
+# 1,475 ps at u_partition_3/scan_in[3] (100 fF of wire from the west port
+# buffer). Each input pin and bus of the view is given the limit of the
+# cells behind it (run cluster-20).
+set limit [setting VIEW_INPUT_SLEW 320]
+set lib $views_dir/csu_partition_$corner.lib
+set file [open $lib]
+set lines [split [read $file] \n]
+close $file
+set file [open $lib w]
+set count 0
+foreach line $lines {
+  puts $file $line
+  if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]} {
+    puts $file "${indent}max_transition : $limit;"
+    incr count
+  }
+}
+close $file
+utl::info FLW 80 "$count input pins of the $corner view limited to $limit ps"
+
 # Supply pins in pieces
 # The top's static IR analysis joins every shape of a block's supply pin to
 # the block's current at the shape's centre. With each M5 strap one shape,
