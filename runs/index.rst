@@ -37,6 +37,8 @@ unchecked.
    signoff-02    top        detailed route       +1.1      0      +5.4       0         627     n/a         ``signoff-02-clean-make.rst``
    signoff-03    top        signoff (fail)       +10.3     0      +3.4       0         0       4,566       ``signoff-03-west-port-band.rst``
    signoff-04    top        signoff (open)       +10.7     0      +4.5       0         0       4,566       ``signoff-04-eco-driver-buffers.rst``
+   signoff-05    partition  signoff PASS         +25.5     0      +7.3       0         0       5,293       ``signoff-05-clean-make.rst``
+   signoff-05    top        signoff (fail)       -14.6     -117   +2.7       0         0       4,655       ``signoff-05-clean-make.rst``
    cluster-01    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-01-polygon.rst``
    cluster-02    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-02-mesh.rst``
    cluster-03    top        placement            +20.8     0      n/a        n/a       n/a     n/a         ``cluster-03-place.rst``
@@ -143,6 +145,9 @@ Notes on the table:
   on a stale pending row (slack) and open on electrical.
 * signoff-04 is make's ECO and every later top step, at e9fcebf, on
   signoff-03's routed top. Its columns read as signoff-03's.
+* signoff-05 is one ``make signoff`` from a clean checkout of e6a360f,
+  both levels; its figures are those of the whole ``signoff run`` of each
+  level, its DRC counts the routers' own, its areas signoff's cell area.
 * cluster-18 and cluster-19 are make's ECO and finishing stage with the
   changed ECO on signoff-03's routed top, in that run's clone; their
   timing is from ``signoff run --only slack,electrical``, their DRC count

@@ -10,9 +10,9 @@ wakeup selection, a bank scheduler and the half-context refill scheme. The
 top routes lookup hints from four lookup engines, arbitrates spills to
 cluster memory and holds the APB registers.
 
-![Partition as routed, run signoff-02](runs/partition-route.png)
+![Partition as routed, run signoff-05](runs/partition-route.png)
 
-![Top as routed, run signoff-04](runs/cluster-route.png)
+![Top as routed, run signoff-05](runs/cluster-route.png)
 
 ## Targets and results
 
@@ -28,48 +28,66 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 17, top 28 and 19 | `signoff run --only lock,design,bench,mutants` (bench-02) | b88395d |
 | Partition cells | about 27,000 | 30,510 synthesized at 32 contexts | synth-01 | 5b0619f |
 | Top's own cells | about 15,500 | 18,503 synthesized | cluster-10 | 5b0619f |
-| Partition setup at SS, 5% OCV, extracted | met | +22.7 ps (`signoff` slack, whole run on make's final database from a clean checkout) | signoff-02 | 051f160 |
-| Partition hold at FF, extracted | met | +6.4 ps (`signoff` slack, same run) | signoff-02 | 051f160 |
-| Partition slew at every corner | at most 320 ps | none over, worst 261.7 ps at SS (`signoff` electrical) | signoff-02 | 051f160 |
-| Partition clock edge at TT | at most 60 ps | worst 46.6 ps, none of 5,226 register clock pins over (`signoff` clocks, whole run) | signoff-02 | 051f160 |
-| Partition routing | no violation | 0 router violations after 9 passes and after the ECO, `signoff` routing and drc pass | signoff-02 | 051f160 |
-| Partition utilization | 53% at the start | 53.4% at floorplan, 55% placed, 58.3% routed | signoff-02 (`make check-layout-partition`) | 051f160 |
-| SLVT share of cells | at most 28% | 2.6% of the partition (908 of 34,382) | signoff-02 (`make check-layout-partition`) | 051f160 |
-| Layer R and C before routing against extraction | within 5% a layer | partition M2 to M5 and the clock wire within 3.6% | signoff-02 (`make check-layout-partition`) | 051f160 |
-| Partition clock insertion at SS | 250 ps | 229.8 ps mean from the clock pin, extracted after detailed route; 278.2 ps with the SDC's BUFx2 at the port | signoff-02 (`make check-layout-partition`) | 051f160 |
-| Static IR drop, partition | 0.4% | 0.30% (`signoff` ir, whole run) | signoff-02 | 051f160 |
-| Partition stage margins | predicted slack within 40 ps of extracted, mean over the 200 worst endpoints | placement 52.6 ps (missed, the best single margin gives 51.5), clock tree 21.6 ps, global route 22.7 ps | signoff-02 (`make check-layout-partition`) | 051f160 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 items passed, every corner and mode (`signoff run`, whole, on make's final database) | signoff-02 | 051f160 |
-| Static IR drop, top | 1.6% | 1.01% VDD, 0.86% VSS (`signoff` ir, whole run on make's final top, partition supply straps in pieces) | signoff-04 | e9fcebf |
-| Top placed setup at SS | no worse than -55 ps | -3.5 ps (TNS -25.5 ps) at the eight engine restore_ready partition pins, ideal clocks | signoff-03 | 7633f4b |
-| Top global route | no overflow | no overflow, -0.1 ps SS and +1.2 ps FF hold after one repair round, through make | signoff-03 | 7633f4b |
-| Top routing | no violation | through make, no router violation after 17 passes (79 min on 14 threads), and none after the ECO's 6 passes; `signoff` routing passes, and drc on the tool's 320 of 1,596 windows | signoff-03, signoff-04 | e9fcebf |
-| Top setup at SS and hold at FF, extracted | met | +10.7 ps SS (`cluster_response_tag[21]` into its edge register) and +4.5 ps FF (`engine7_save_data[233]` into partition 7), `signoff` slack, whole run, both modes | signoff-04 | e9fcebf |
-| Top slew at every corner | at most 320 ps | 13 pins over at SS (worst 516.6 ps), one at TT (420.1 ps) and one at FF (375.4 ps), `signoff` electrical; 12 of them on partition 3 and 7 outputs routed around the half-spines beside the notch | signoff-04 | e9fcebf |
-| Top clock edge at TT | at most 60 ps | no register clock pin over, and port registers within their skew limit (`signoff` clocks, 16 of 16 items) | signoff-04 | e9fcebf |
-| Flat timing across the hierarchy | met | SS setup +16.7 ps, FF hold +4.8 ps on both routed netlists and their SPEF (`make check-flat-sta`) | signoff-04 | e9fcebf |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 items passed, electrical open (`signoff run`, whole, on make's final top) | signoff-04 | e9fcebf |
+| Partition setup at SS, 5% OCV, extracted | met | +25.5 ps (`signoff` slack, whole run on make's final database, one `make signoff` from a clean checkout) | signoff-05 | e6a360f |
+| Partition hold at FF, extracted | met | +7.3 ps (`signoff` slack, same run) | signoff-05 | e6a360f |
+| Partition slew at every corner | at most 320 ps | none over, worst 269.1 ps at SS (`signoff` electrical) | signoff-05 | e6a360f |
+| Partition clock edge at TT | at most 60 ps | worst 45.8 ps, none of 5,226 register clock pins over (`signoff` clocks) | signoff-05 | e6a360f |
+| Partition routing | no violation | 0 router violations after 21 passes and after the ECO; `signoff` routing and drc pass | signoff-05 | e6a360f |
+| Partition utilization | 53% at the start | 53.4% at floorplan, 55% placed, 58.3% routed | signoff-05 (`make check-layout-partition`) | e6a360f |
+| SLVT share of cells | at most 28% | 2.6% of the partition (908 of 34,401), 2.3% of the top's own cells | signoff-05 (`make check-layout-partition`, `check-layout-cluster`) | e6a360f |
+| Layer R and C before routing against extraction | within 5% a layer | partition M2 to M5 and the clock wire within 3.1%; top M2 to M6 and the clock wire within 2.8%, M7 capacitance +9.2% (missed) | signoff-05 (`make check-layout-partition`, `check-layout-cluster`) | e6a360f |
+| Partition clock insertion at SS | 250 ps | 229.7 ps mean from the clock pin, extracted after detailed route; 277.8 ps with the SDC's BUFx2 at the port | signoff-05 (`make check-layout-partition`) | e6a360f |
+| Static IR drop, partition | 0.4% | 0.30% VDD, 0.30% VSS (`signoff` ir) | signoff-05 | e6a360f |
+| Stage margins | predicted slack within 40 ps of extracted, mean over the 200 worst endpoints | partition: placement 47.7 ps (missed), clock tree 39.4 ps, global route 17.2 ps; top: placement 274.7 ps (missed), clock tree 30.3 ps, global route 13.4 ps | signoff-05 (`make check-layout-partition`, `check-layout-cluster`) | e6a360f |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 items passed, every corner and mode (`signoff run`, whole, by make) | signoff-05 | e6a360f |
+| Static IR drop, top | 1.6% | 0.99% VDD, 1.00% VSS (`signoff` ir, whole run on make's final top) | signoff-05 | e6a360f |
+| Top placed setup at SS | no worse than -55 ps | +0.4 ps at the engine restore_ready partition pins, ideal clocks (the placement stage's report) | signoff-05 | e6a360f |
+| Top global route | no overflow | no overflow (12.11% of resources), -4.8 ps SS and +3.4 ps FF hold after one repair round | signoff-05 | e6a360f |
+| Top routing | no violation | no router violation after 27 passes (80 min on 12 threads), and none after the ECO's 4 passes; `signoff` routing passes, and drc on the tool's 320 of 1,596 windows | signoff-05 | e6a360f |
+| Top setup at SS and hold at FF, extracted | met | setup -14.6 ps at SS (`cluster_response_error` into its edge register, 22 endpoints, missed), hold +2.7 ps at FF, `signoff` slack, both modes | signoff-05 | e6a360f |
+| Top slew at every corner | at most 320 ps | 9 pins over at SS (worst 387.9 ps), none at TT or FF, `signoff` electrical, all on partition 3 and 7 outputs into column 3's stage; the later ECO cleared every slew item on signoff-03's route (cluster-19) | signoff-05; cluster-19 | e6a360f; 7135b8a |
+| Slew at partition inputs | at most 320 ps | 435 partition inputs over at SS on cluster-19's top (worst 1,475.3 ps), unseen by repair and `signoff` because the views had no input limit; views with the limit from 3381f59 cleared them at global route (estimate) | cluster-19, cluster-20 | 7135b8a, 3381f59 |
+| Top clock edge at TT | at most 60 ps | worst 59.8 ps, no register clock pin over; port registers within their skew limit (`signoff` clocks, 16 of 16 items) | signoff-05 | e6a360f |
+| Flat timing across the hierarchy | met | SS setup -26.0 ps (spine to partition 3), FF hold -12.6 ps (partition 0's spill outputs into column 0), missed (`make check-flat-sta`) | signoff-05 | e6a360f |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 items passed, slack failed, electrical open (`signoff run`, whole, by make) | signoff-05 | e6a360f |
 
-The partition is signed off. `make signoff` from a clean checkout (run
-signoff-02) built it to GDS and views in 77 minutes, and its whole
-`signoff run` on make's final database gives SIGNOFF PASS in every corner
-and mode. Of its own checks, only the placement stage's margin misses (a
-mean error of 52.6 ps against 40).
+One `make signoff` from a clean checkout of e6a360f (run signoff-05) built
+both levels to GDS and views in 3 h 54 min on 15 cores and ran
+`signoff run` for the partition and then the top, in every mode, with the
+own checks. Nothing was pulled in or rerun by hand during that run.
 
-The top is not signed off. In the same clone, make rebuilt it from
-placement with the 15 um band beside the west ports held to 40% density
-while the placer runs, which leaves room for the inputs' hold cells. It
-routed to no violation in 17 passes (run signoff-03), where signoff-02's
-route had stopped at 756 violations beside those ports. After the ECO
-(run signoff-04) its whole `signoff run` passes setup (+10.7 ps at SS),
-hold (+4.5 ps at FF), DRC, LVS, IR, clock edges, routing, gate-level
-simulation, the bench and mutants, and stays open on slew alone: 13 pins
-at SS, 12 of them on nets that partitions 3 and 7 drive into column 3's
-stage, which the router takes around the crowded half-spines beside the
-notch (design review L1). Of the top's own checks, flat timing across
-the hierarchy passes and the layout check stays open (utilization without
-bounds, M7 capacitance, the placement margin). Every miss stands in
-`signoff/pending`.
+The partition is signed off: SIGNOFF PASS in every corner and mode, at GDS
+and views 53 minutes after the start. Of its own checks, only the placement
+stage's margin misses (a mean error of 47.7 ps against 40).
+
+The top is not signed off. Its verdict is SIGNOFF FAIL, with 27 items
+passing, among them DRC, LVS, IR (1.00%), clock edges, routing, gate-level
+simulation, the bench and mutants. It misses:
+- setup by 14.6 ps at SS, on `cluster_response_error` through two hold
+  cells into its edge register, where the flow read +1.5 ps;
+- slew at 9 pins at SS, all on partition 3 and 7 outputs into column 3's
+  stage.
+
+Flat timing across the hierarchy misses too: -26.0 ps of setup at SS, and
+-12.6 ps of hold at FF on partition 0's spill outputs. The top's own
+layout check stays open (utilization without bounds, M7 capacitance,
+partition 3's clock lag of 25.4 ps, the placement margin). An earlier build
+of the same flow (signoff-04) passed setup and flat timing by 10 to 17 ps,
+so these paths move by 15 to 25 ps from one build to the next.
+
+Two changes came after signoff-05 and have not run in a clean make:
+- The top's ECO now puts a buffer beside each partition output and other
+  distant driver that is over, or near, the slew limit. On signoff-03's
+  routed top, every slew item passed with it (run cluster-19, commit
+  7135b8a).
+- The partition's views now give every input the 320 ps limit (commit
+  3381f59). Without it, the top's repair and `signoff` saw no limit at
+  the partition pins, and 435 partition inputs read over 320 ps at SS on
+  cluster-19's top, up to 1,475 ps on a scan input. The top rebuilt with
+  the new views reached global route with no overflow and no such pin on
+  the estimate (run cluster-20).
+
+Every miss stands in `signoff/pending`.
 
 RTL freeze is declared at commit 5b0619f, and coverage runs in CI from that
 commit on. A later RTL change needs a reason from a report, a review or a
