@@ -39,6 +39,7 @@ unchecked.
    signoff-04    top        signoff (open)       +10.7     0      +4.5       0         0       4,566       ``signoff-04-eco-driver-buffers.rst``
    signoff-05    partition  signoff PASS         +25.5     0      +7.3       0         0       5,293       ``signoff-05-clean-make.rst``
    signoff-05    top        signoff (fail)       -14.6     -117   +2.7       0         0       4,655       ``signoff-05-clean-make.rst``
+   signoff-06    top        signoff (fail)       +0.5      0      +4.8       0         0       4,750       ``signoff-06-view-limits-top.rst``
    cluster-01    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-01-polygon.rst``
    cluster-02    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-02-mesh.rst``
    cluster-03    top        placement            +20.8     0      n/a        n/a       n/a     n/a         ``cluster-03-place.rst``
@@ -148,6 +149,9 @@ Notes on the table:
 * signoff-05 is one ``make signoff`` from a clean checkout of e6a360f,
   both levels; its figures are those of the whole ``signoff run`` of each
   level, its DRC counts the routers' own, its areas signoff's cell area.
+* signoff-06 is make's top from detailed route on, at 3381f59, on
+  cluster-20's global route in signoff-02's clone; its columns read as
+  signoff-05's.
 * cluster-18 and cluster-19 are make's ECO and finishing stage with the
   changed ECO on signoff-03's routed top, in that run's clone; their
   timing is from ``signoff run --only slack,electrical``, their DRC count

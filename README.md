@@ -50,6 +50,7 @@ through an SRAM rest on its typical-only timing view and are estimates.
 | Top clock edge at TT | at most 60 ps | worst 59.8 ps, no register clock pin over; port registers within their skew limit (`signoff` clocks, 16 of 16 items) | signoff-05 | e6a360f |
 | Flat timing across the hierarchy | met | SS setup -26.0 ps (spine to partition 3), FF hold -12.6 ps (partition 0's spill outputs into column 0), missed (`make check-flat-sta`) | signoff-05 | e6a360f |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 items passed, slack failed, electrical open (`signoff run`, whole, by make) | signoff-05 | e6a360f |
+| Top with limited partition inputs and the new ECO | the rows above | setup +0.5 ps at SS, hold +4.8 ps at FF; 127 slew pins over at SS (worst 654.8 ps) on partition 3 and 7 spill outputs and on the notch's split nets through the half-spines; one clock pin at 62.0 ps at TT; SIGNOFF FAIL, 27 items passed, clocks and electrical failed (`signoff run`, whole, by make in signoff-02's clone from cluster-20's global route) | signoff-06 | 3381f59 |
 
 One `make signoff` from a clean checkout of e6a360f (run signoff-05) built
 both levels to GDS and views in 3 h 54 min on 15 cores and ran
@@ -86,6 +87,22 @@ Two changes came after signoff-05 and have not run in a clean make:
   cluster-19's top, up to 1,475 ps on a scan input. The top rebuilt with
   the new views reached global route with no overflow and no such pin on
   the estimate (run cluster-20).
+
+Both changes together ran through `make signoff` on cluster-20's global
+route, not from a clean checkout (run signoff-06). That top met setup
+(+0.5 ps) and hold (+4.8 ps), but its verdict is SIGNOFF FAIL, on slew
+and one clock edge. Signoff now sees the slow edges on the wires into
+partitions 3 and 7: 127 pins at SS, up to 654.8 ps. They sit on two
+kinds of net:
+- the spill outputs, whose new buffer has to stand at the notch's face,
+  47 um from the pin;
+- the split nets to the partitions' middle and east inputs, which cross
+  up to 130 um of half-spine where no cell may stand.
+
+Meeting the limit there needs a floorplan change: repeater room in the
+half-spines, these nets on M6 and M7, or those inputs moved west (design
+review L1). One register clock pin also read 62.0 ps at TT against the
+60 ps limit.
 
 Every miss stands in `signoff/pending`.
 
