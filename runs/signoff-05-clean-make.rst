@@ -75,8 +75,7 @@ on make's final database, beside the top's build::
     lock, drc, lvs, routing, gatesim, equiv, bench, mutants (30 of 30,
     17 of 20), coverage (100% lines, 99.3% branches): pass
 
-The clone's ``../shared`` pointed at the locked limits, so the lock item
-compared them (2 of 2).
+The lock item compared the locked limits (2 of 2).
 
 The own checks that make signoff ran for the partition::
 
