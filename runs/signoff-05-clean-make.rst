@@ -11,8 +11,8 @@ typical-only view, so their figures are estimates.
 
 The flow at e6a360f is that of signoff-03 and signoff-04 (commits 7633f4b
 and e9fcebf; later commits changed records only). A first clean run of
-40df7f1 (the same flow) was cut short in the partition's detailed route
-when its session ended, and left nothing to record.
+40df7f1 (the same flow) was stopped in the partition's detailed route and
+left nothing to record.
 
 Trials ran beside this run on 3 threads: clusters 18 to 20 in signoff-02's
 clone, from 01:21 to 03:33.
