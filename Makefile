@@ -81,7 +81,7 @@ $(PARTITION)/3_pdn.stamp: $(PARTITION)/2_floorplan.odb flow/csu_partition/pdn.tc
 $(PARTITION)/4_place.odb: $(PARTITION)/4_place.stamp
 	$(OPENROAD) flow/csu_partition/place.tcl
 
-$(PARTITION)/4_place.stamp: $(PARTITION)/3_pdn.odb flow/csu_partition/place.tcl $(STAGE_COMMON) flow/common/backend.tcl \
+$(PARTITION)/4_place.stamp: $(PARTITION)/3_pdn.odb flow/csu_partition/place.tcl $(STAGE_COMMON) flow/common/backend.tcl flow/common/mirror_session.tcl \
                             constraints/csu_partition_func.sdc FORCE
 	$(STAMP)
 
@@ -93,14 +93,14 @@ $(PARTITION)/5_1_scan.odb: $(PARTITION)/5_1_scan.stamp
 	$(OPENROAD) flow/csu_partition/scan_stitch.tcl
 
 $(PARTITION)/5_1_scan.stamp: $(PARTITION)/4_place.odb flow/csu_partition/scan_stitch.tcl $(STAGE_COMMON) \
-                             flow/common/backend.tcl FORCE
+                             flow/common/backend.tcl flow/common/mirror_session.tcl FORCE
 	$(STAMP)
 
 $(PARTITION)/5_2_cts.odb: $(PARTITION)/5_2_cts.stamp
 	$(OPENROAD) flow/csu_partition/cts.tcl
 
 $(PARTITION)/5_2_cts.stamp: $(PARTITION)/5_1_scan.odb flow/csu_partition/cts.tcl $(STAGE_COMMON) \
-                            flow/common/backend.tcl flow/common/clock_strays.tcl constraints/csu_partition_func.sdc FORCE
+                            flow/common/backend.tcl flow/common/mirror_session.tcl flow/common/clock_strays.tcl constraints/csu_partition_func.sdc FORCE
 	$(STAMP)
 
 # Global route, detailed route, ECO and finishing (antennas, fill, GDS)
@@ -108,21 +108,21 @@ $(PARTITION)/6_1_grt.odb: $(PARTITION)/6_1_grt.stamp
 	$(OPENROAD) flow/csu_partition/grt.tcl
 
 $(PARTITION)/6_1_grt.stamp: $(PARTITION)/5_2_cts.odb flow/csu_partition/grt.tcl $(STAGE_COMMON) \
-                            flow/common/backend.tcl constraints/csu_partition_func.sdc FORCE
+                            flow/common/backend.tcl flow/common/mirror_session.tcl constraints/csu_partition_func.sdc FORCE
 	$(STAMP)
 
 $(PARTITION)/6_2_route.odb: $(PARTITION)/6_2_route.stamp
 	$(OPENROAD) flow/csu_partition/route.tcl
 
 $(PARTITION)/6_2_route.stamp: $(PARTITION)/6_1_grt.odb flow/csu_partition/route.tcl $(STAGE_COMMON) \
-                              flow/common/backend.tcl FORCE
+                              flow/common/backend.tcl flow/common/mirror_session.tcl FORCE
 	$(STAMP)
 
 $(PARTITION)/6_3_eco.odb: $(PARTITION)/6_3_eco.stamp
 	$(OPENROAD) flow/csu_partition/eco.tcl
 
 $(PARTITION)/6_3_eco.stamp: $(PARTITION)/6_2_route.odb flow/csu_partition/eco.tcl $(STAGE_COMMON) \
-                            flow/common/backend.tcl flow/common/vt_swap.tcl flow/common/eco_mend.tcl constraints/csu_partition_func.sdc FORCE
+                            flow/common/backend.tcl flow/common/mirror_session.tcl flow/common/vt_swap.tcl flow/common/eco_mend.tcl constraints/csu_partition_func.sdc FORCE
 	$(STAMP)
 
 $(PARTITION)/6_final.odb $(PARTITION)/6_final.gds &: $(PARTITION)/6_final.stamp
@@ -130,7 +130,7 @@ $(PARTITION)/6_final.odb $(PARTITION)/6_final.gds &: $(PARTITION)/6_final.stamp
 	test -f $(PARTITION)/6_final.gds
 
 $(PARTITION)/6_final.stamp: $(PARTITION)/6_3_eco.odb flow/csu_partition/finish.tcl $(STAGE_COMMON) \
-                            flow/common/backend.tcl FORCE
+                            flow/common/backend.tcl flow/common/mirror_session.tcl FORCE
 	$(STAMP)
 
 partition-route: $(PARTITION)/6_final.odb
@@ -196,7 +196,7 @@ $(CLUSTER)/3_pdn.stamp: $(CLUSTER)/2_floorplan.odb flow/csu_cluster/pdn.tcl $(ST
 $(CLUSTER)/4_place.odb: $(CLUSTER)/4_place.stamp
 	$(OPENROAD) flow/csu_cluster/place.tcl
 
-$(CLUSTER)/4_place.stamp: $(CLUSTER)/3_pdn.odb flow/csu_cluster/place.tcl $(STAGE_COMMON) flow/common/backend.tcl \
+$(CLUSTER)/4_place.stamp: $(CLUSTER)/3_pdn.odb flow/csu_cluster/place.tcl $(STAGE_COMMON) flow/common/backend.tcl flow/common/mirror_session.tcl \
                           flow/csu_cluster/reports.tcl flow/csu_cluster/picture.tcl flow/csu_partition/scan_swap.tcl flow/csu_cluster/rc.tcl \
                           $(PARTITION)/views/csu_partition.lef constraints/csu_cluster_func.sdc $(TECH) FORCE
 	$(STAMP)

@@ -15,7 +15,7 @@ CLUSTER_PARTITION_LIBS := $(CLUSTER_VIEWS_IN)/csu_partition_slow.lib $(CLUSTER_V
 CLUSTER_PARTITION_DB    = $(firstword $(wildcard $(PARTITION)/6_final.odb) $(PARTITION)/5_2_cts.odb)
 CLUSTER_PARTITION_SPEF  = $(wildcard $(basename $(CLUSTER_PARTITION_DB)).spef)
 CLUSTER_OPENROAD        = BUILD_DIR=$(CLUSTER) PARTITION_VIEWS=$(CLUSTER_VIEWS_IN) $(OPENROAD)
-CLUSTER_BACKEND        := flow/common/backend.tcl flow/csu_cluster/reports.tcl flow/csu_cluster/notch.tcl \
+CLUSTER_BACKEND        := flow/common/backend.tcl flow/common/mirror_session.tcl flow/csu_cluster/reports.tcl flow/csu_cluster/notch.tcl \
                           flow/csu_cluster/rc.tcl flow/common/clock_strays.tcl
 
 # The partition's view sessions write its Liberty views beside the LEF.
@@ -27,7 +27,7 @@ $(CLUSTER)/partition_insertion.txt: $(CLUSTER)/partition_insertion.stamp
 # The views are written from the partition's database, so once they exist
 # the database does too.
 $(CLUSTER)/partition_insertion.stamp: flow/csu_cluster/partition_insertion.tcl $(STAGE_COMMON) \
-                                      flow/common/backend.tcl constraints/csu_partition_func.sdc $(TECH) FORCE \
+                                      flow/common/backend.tcl flow/common/mirror_session.tcl constraints/csu_partition_func.sdc $(TECH) FORCE \
                                       | $(CLUSTER_VIEWS_IN)/csu_partition.lef
 	python3 tools/stamp.py $@ $(filter-out FORCE,$^) $(CLUSTER_PARTITION_DB) $(CLUSTER_PARTITION_SPEF)
 

@@ -61,6 +61,7 @@ unchecked.
    cluster-19    top        ECO trial (signoff)  +10.7     0      +4.6       0         0       n/a         ``cluster-18-eco-partition-drivers.rst``
    cluster-20    top        trial global route   -3.7      -3.7   +1.3       0         n/a     n/a         ``cluster-20-view-input-limits.rst``
    cluster-21    top        ECO (no signoff)     -24.6     -192   -12.5      0         0       n/a         ``cluster-21-repeater-lanes.rst``
+   repeat-01     partition  global route         +11.4     n/a    n/a        0         n/a     n/a         ``repeat-01-mirroring.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:

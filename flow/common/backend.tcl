@@ -1,6 +1,52 @@
 # ----------------------------------------------------------------------------
 # backend.tcl : procedures shared by the stages after placement
 # ----------------------------------------------------------------------------
+set ::flow_common [file normalize [file dirname [info script]]]
+
+# ----------------------------------------------------------------------------
+# Mirroring
+# ----------------------------------------------------------------------------
+
+# optimize_mirroring breaks ties between equal wirelengths in an order that
+# follows where the session's objects lie in memory, and after the stage's
+# multi-threaded steps that changes from one run to the next: the
+# partition's placement, rebuilt from the same database, mirrored 12,556
+# cells in one run and 12,557 in the other, and its global route then
+# differed by up to 7.5 ps, while global route itself repeated exactly from
+# one database (run repeat-01). In a session that reads the database from
+# its file, the order is fixed. The stage's database is therefore mirrored
+# in a session of its own, and the stage takes the new orientations back.
+proc optimize_mirroring_repeatable {build_dir} {
+  set odb [file join $build_dir mirror_in.odb]
+  set out [file join $build_dir mirror_out.txt]
+  file delete $out
+  write_db $odb
+  exec env MIRROR_ODB=$odb MIRROR_OUT=$out openroad -no_splash -exit -threads 1 \
+    $::flow_common/mirror_session.tcl >@ stdout 2>@ stderr
+  set flips [dict create]
+  set file [open $out]
+  foreach line [split [read $file] \n] {
+    if {$line ne ""} {
+      dict set flips [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $file
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $flips $name]} {
+      lassign [dict get $flips $name] orient x y
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr count
+    }
+  }
+  if {$count != [dict size $flips]} {
+    utl::error FLW 61 "[dict size $flips] cells mirrored, $count found again"
+  }
+  file delete $odb
+  utl::info FLW 62 "$count mirrored cells taken back"
+}
 
 # ----------------------------------------------------------------------------
 # Constraints

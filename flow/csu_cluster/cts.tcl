@@ -349,7 +349,7 @@ repair_timing -setup -skip_buffer_removal -verbose
 
 clear_notch_sides
 detailed_placement -max_displacement {150 20}
-optimize_mirroring
+optimize_mirroring_repeatable $build_dir
 check_placement -verbose
 global_connect
 check_supply_pins

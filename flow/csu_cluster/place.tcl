@@ -271,7 +271,7 @@ repair_timing -setup -verbose
 # further than its default 27 um.
 clear_notch_sides
 detailed_placement -max_displacement {150 20}
-optimize_mirroring
+optimize_mirroring_repeatable $build_dir
 check_placement -verbose
 check_macros
 

@@ -162,7 +162,7 @@ repair_hold $hold_margin
 repair_timing -setup -verbose
 
 detailed_placement
-optimize_mirroring
+optimize_mirroring_repeatable $build_dir
 check_placement -verbose
 global_connect
 check_supply_pins

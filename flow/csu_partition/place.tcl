@@ -54,7 +54,7 @@ repair_timing -setup -verbose
 # Detailed placement
 # ----------------------------------------------------------------------------
 detailed_placement
-optimize_mirroring
+optimize_mirroring_repeatable $build_dir
 check_placement -verbose
 check_macros
 
