@@ -749,6 +749,19 @@ cells and M6 over the partitions. The top's 18,447 cells take about
 flops are scan flops (estimate, scaled from the partition), about a quarter
 of the spine's rows.
 
+The top's utilization counts its cells, taps and the eight partitions over
+the core's box, the notch included, and is held between 74.5% and 77.2%
+from placement to the routed top (``flow/csu_cluster/floorplan_rules.toml``).
+The box is 154,753.9 um², the partitions take 112,535.0 um², and the rows
+free of partitions and hard blockages 27,469.1 um² (signoff-07's power
+grid). The floor is the floorplan's own 74.6%, taps (117.5 um²) and the scan
+netlist as synthesized (2,803.1 um²), so a top under it has lost logic. The
+ceiling lets the top's cells grow to a quarter of the free rows, the share
+that the spine was sized for, so that three quarters of the rows stay open
+for the buses' pin access and the west band's hold cells:
+(112,535.0 + 117.5 + 27,469.1 / 4) / 154,753.9 = 77.2%. Signoff-05's routed
+top stood at 75.8%, with its cells on 17% of the free rows.
+
 At 24.3 um the spine left 5.94 um beside the notch on each side, and the
 top's global route did not converge (run cluster-09): about 540 nets with
 loads in both partitions 3 and 7, mostly column 3's fill bits and the hint
