@@ -23,9 +23,25 @@ for file in $(call handoff_files,$(1)); do \
 done
 endef
 
+# The SDC of each mode is the committed one, which sign-off reads
+handoff_modes = $(foreach mode,func shift,constraints/$(1)_$(mode).sdc)
+
+define handoff_constraints
+for file in $(call handoff_modes,$(1)); do \
+  if [ ! -f $$file ]; then echo "handoff: $$file is missing"; exit 1; fi; \
+  cp $$file $(HANDOFF)/$(1)/; \
+done
+endef
+
+# The manifest names the commit that the views were taken at, with a note
+# when the checkout had changes, and a checksum for each file
 handoff: $(PARTITION)/6_final.odb $(PARTITION)/views/csu_partition.lef \
          $(CLUSTER)/6_final.odb $(CLUSTER)/views/csu_cluster.lef
 	rm -rf $(HANDOFF)
 	$(call handoff_level,csu_partition)
+	$(call handoff_constraints,csu_partition)
 	$(call handoff_level,csu_cluster)
+	$(call handoff_constraints,csu_cluster)
+	{ echo "commit $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ' with local changes')"; \
+	  cd $(HANDOFF) && sha256sum */*; } > $(HANDOFF)/MANIFEST
 	ls -l $(HANDOFF)/*
