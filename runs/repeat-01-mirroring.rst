@@ -50,8 +50,10 @@ and clock tree at both levels.
 With the fix, the partition's placement was built twice from
 signoff-07's power-grid database (``BUILD_DIR`` in ``/tmp``, 11 threads):
 both mirrored 12,556 cells, and the two ``4_place.odb`` files are the
-same byte for byte, as are their paths reports.
+same byte for byte, as are their paths reports. Scan stitching and the
+clock tree, run on each (commit 6af86a9), gave the same ``5_1_scan.odb``
+and ``5_2_cts.odb`` byte for byte, with 13,641 cells mirrored in both.
 
-Not run: the fixed flow past placement, and the top's stages. A full build
+Not run: the fixed flow past the clock tree, and the top's stages. A full build
 with the fix has not run, so the margin for what still moves is not yet
 measured, and the specification states none.
