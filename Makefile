@@ -25,7 +25,7 @@ CLUSTER_RTL    := $(call rtl_of,csu_cluster)
 
 .PHONY: all test model tech synth partition cluster place check-floorplan \
         signoff-function signoff-function-partition signoff-function-cluster \
-        signoff-early signoff-early-partition signoff-early-cluster check-floorplan-cluster check-reference partition-route partition-views check-scan clean FORCE
+        signoff-early signoff-early-partition signoff-early-cluster check-floorplan-cluster check-reference partition-route partition-views clock-latencies check-scan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -82,7 +82,7 @@ $(PARTITION)/4_place.odb: $(PARTITION)/4_place.stamp
 	$(OPENROAD) flow/csu_partition/place.tcl
 
 $(PARTITION)/4_place.stamp: $(PARTITION)/3_pdn.odb flow/csu_partition/place.tcl $(STAGE_COMMON) flow/common/backend.tcl flow/common/mirror_session.tcl \
-                            constraints/csu_partition_func.sdc FORCE
+                            flow/csu_partition/clock_latencies.txt constraints/csu_partition_func.sdc FORCE
 	$(STAMP)
 
 $(PARTITION)/4_place.png: $(PARTITION)/4_place.odb flow/common/picture.tcl
@@ -162,6 +162,11 @@ $(PARTITION)/views.stamp: $(PARTITION_VIEWS_FROM) flow/csu_partition/abstract.tc
 	$(STAMP)
 
 partition-views: $(PARTITION)/views/csu_partition.lef
+
+# The clock arrivals that the partition's placement takes as latencies,
+# written again from a routed build. LATENCY_SOURCE names its run and commit.
+clock-latencies: $(PARTITION)/6_final.odb
+	LATENCY_SOURCE="$(LATENCY_SOURCE)" $(OPENROAD) tools/clock_latencies.tcl
 
 # Routed partition and congestion map of its global route, for the run
 # records, reduced to 64 colours

@@ -58,6 +58,10 @@ set sdc [setting FUNC_SDC constraints/${level}_func.sdc]
 switch $stage {
   place {
     read_constraints $sdc
+    set latencies flow/$level/clock_latencies.txt
+    if {[file exists $latencies]} {
+      apply_clock_latencies $latencies
+    }
     set_level_rc
     estimate_parasitics -placement
     set parasitics placement

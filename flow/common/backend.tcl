@@ -4,6 +4,57 @@
 set ::flow_common [file normalize [file dirname [info script]]]
 
 # ----------------------------------------------------------------------------
+# Clock latencies at placement
+# ----------------------------------------------------------------------------
+
+# Placement times its paths on ideal clocks, and so missed the extracted
+# slack of the partition's 200 worst endpoints by 51.5 ps at the best
+# single margin (signoff-07): clock gate enables and SRAM paths see a
+# clock up to 80 ps earlier than the registers' once the tree is built.
+# Each register, clock gate and SRAM clock pin in the file of the last
+# routed build (tools/clock_latencies.tcl) takes its arrival at SS less the
+# registers' mean as ideal latency, so that placement sees the tree's skew
+# while the ports keep their budgets from the mean. Re-timed so, signoff-07's
+# placement came within 32.6 ps. Pins that the file does not name keep no
+# latency. Returns the pins, so that the stage can take the latencies off
+# before it writes its SDC.
+proc apply_clock_latencies {file} {
+  if {![file isfile $file]} {
+    utl::error FLW 63 "$file is missing"
+  }
+  set rows {}
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {$line ne "" && ![string match #* $line]} {
+      lappend rows $line
+    }
+  }
+  close $stream
+  set registers {}
+  foreach row $rows {
+    if {[lindex $row 0] eq "register"} {
+      lappend registers [lindex $row 2]
+    }
+  }
+  if {[llength $registers] == 0} {
+    utl::error FLW 64 "$file names no register"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  set pins {}
+  foreach row $rows {
+    lassign $row kind name arrival
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      set_clock_latency -clock core_clk [expr {$arrival - $mean}] $pin
+      lappend pins $pin
+    }
+  }
+  utl::info FLW 65 [format "%d of %d clock pins given the last build's latency, less its mean register arrival of %.1f ps" \
+    [llength $pins] [llength $rows] $mean]
+  return $pins
+}
+
+# ----------------------------------------------------------------------------
 # Mirroring
 # ----------------------------------------------------------------------------
 

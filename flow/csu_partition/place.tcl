@@ -15,6 +15,10 @@ read_db $build_dir/3_pdn.odb
 read_constraints [setting FUNC_SDC constraints/csu_partition_func.sdc]
 set_flow_rc
 
+# The last routed build's clock arrivals as ideal latencies, so that
+# placement sees the tree's skew (apply_clock_latencies in backend.tcl)
+set latency_pins [apply_clock_latencies [setting CLOCK_LATENCIES flow/csu_partition/clock_latencies.txt]]
+
 # Synthesis bars the scan flops and clock gates, which are in place by now,
 # so repair may size them.
 set_dont_use [lsearch -all -inline -not -regexp $::dont_use_cells {^(SDF|ICG)}]
@@ -77,4 +81,6 @@ report_worst_paths slow 10 $build_dir/4_place.paths.json
 report_design_area
 report_cell_usage
 
+# The stage's SDC is the committed one, without the latencies
+unset_clock_latency $latency_pins
 write_stage $build_dir/4_place
