@@ -54,6 +54,13 @@ same byte for byte, as are their paths reports. Scan stitching and the
 clock tree, run on each (commit 6af86a9), gave the same ``5_1_scan.odb``
 and ``5_2_cts.odb`` byte for byte, with 13,641 cells mirrored in both.
 
-Not run: the fixed flow past the clock tree, and the top's stages. A full build
+The top's placement, built twice with the fix from signoff-07's
+power-grid database and partition views (commit 6030cb8, 11 threads, the
+two runs side by side), mirrored 12,519 cells in both (12,520 in
+signoff-07's own placement, without the fix), and the two ``4_place.odb``
+files are the same byte for byte.
+
+Not run: the fixed flow past the clock tree at the partition and past
+placement at the top. A full build
 with the fix has not run, so the margin for what still moves is not yet
 measured, and the specification states none.
