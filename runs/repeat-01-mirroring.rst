@@ -60,8 +60,11 @@ two runs side by side), mirrored 12,519 cells in both (12,520 in
 signoff-07's own placement, without the fix), and the two ``4_place.odb``
 files are the same byte for byte. Scan stitching and the clock tree run on
 each gave the same ``5_1_scan.odb`` and ``5_2_cts.odb`` byte for byte (14,200
-cells mirrored in the tree stage of both).
+cells mirrored in the tree stage of both). Global route, run twice from
+the first of these tree databases, gave the same ``6_1_grt.odb`` byte for
+byte.
 
-Not run: the fixed flow past the clock tree, at either level. A full build
+Not run: the fixed flow past global route at the top and past the clock
+tree at the partition, and detailed route at either level. A full build
 with the fix has not run, so the margin for what still moves is not yet
 measured, and the specification states none.
