@@ -922,6 +922,33 @@ assume that the top captures each partition's spill and status outputs and
 drives its spill grant and fill inputs from a register stage in the spine
 beside the partition's column.
 
+13.3 Stage margins
+------------------
+
+Each stage before detailed routing predicts the extracted setup slack as
+its own SS slack less a written margin (``flow/LEVEL/stage_margins.toml``).
+A margin is the median, over the 200 worst extracted endpoints of a named
+run, of the stage's slack less the extracted slack, and it holds when the
+mean distance of the prediction from the extracted slack stays within
+40 ps. A margin is fitted on one run and tested by the next. The margins
+and their measured correlation are tabulated in the RC and margin tables
+(section 2), with the run that gave each figure.
+
+The partition's placement is timed with the clock arrivals of the last
+routed partition as ideal latencies, each register, clock gate and SRAM
+clock pin at its arrival at SS less the registers' mean
+(``flow/csu_partition/clock_latencies.txt``, from signoff-07). On ideal
+clocks alone the best single margin left 51.5 ps on signoff-07, because
+clock gate enables and SRAM paths see a clock up to 80 ps earlier than the
+registers once the tree is built. With the latencies the same placement
+came within 32.6 ps of the extraction about a margin of 101 ps. The
+partition's clock tree margin is 25 ps and its global route margin -2 ps.
+
+The top's placement margin has no single value that holds: the worst
+extracted endpoints are the cluster memory inputs behind the hold cells
+that the tree stage adds (section 11.2 and the pending list). Its clock
+tree margin is 15 ps and its global route margin 8 ps.
+
 14 Decisions
 ============
 
