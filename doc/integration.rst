@@ -11,10 +11,13 @@ places it twelve times. Its engine ports face the engines on the north and
 south edges, its lookup hints enter at the notch in the east edge, and
 cluster memory, APB, clock, reset and scan enter on the west edge. It runs
 ``core_clk`` at 1,111 ps (900 MHz) and ``apb_pclk`` at 10 ns, asynchronous
-to each other. The figures below come from run signoff-05, one ``make
+to each other. Release 1.0 is commit 679f67e, built and judged by run
+signoff-07, one ``make signoff`` from a clean checkout; section 7 gives its
+verdicts, its open items and the figures of its that differ from those
+below. The figures of sections 2 to 6 come from run signoff-05, one ``make
 signoff`` from a clean checkout of commit e6a360f, and from run signoff-06
 (commit 3381f59), which rebuilt the top from global route with new partition
-views and a new ECO. Neither top is signed off (section 7). Power and IR
+views and a new ECO. No top is signed off (section 7). Power and IR
 figures rest on the SRAMs' typical-only model and are estimates.
 
 2 Outline and keep-outs
@@ -387,37 +390,42 @@ grid gave 1.354% on VDD and 1.255% on VSS in signoff-05.
 7 Open items
 ============
 
-The design is not signed off. The partition has SIGNOFF PASS in signoff-05,
-and the top has SIGNOFF FAIL in both signoff-05 and signoff-06. The open
-items stand in ``signoff/pending`` under the row names below.
+Release 1.0 (commit 679f67e, run signoff-07) is signed off at the partition
+only. The partition has SIGNOFF PASS, with ``--release`` too. The top has
+SIGNOFF FAIL. The open items stand in ``signoff/pending`` under the row
+names below, with signoff-07's figures.
 
 +-----------------------------+---------------------------------------------------------------------------+
 | Row                         | Open item                                                                 |
 +=============================+===========================================================================+
-| ``csu_cluster:slack``       | Setup −14.6 ps at SS on ``cluster_response_error`` in signoff-05. The     |
-|                             | margin moves by 15 to 25 ps between builds, and signoff-06 met it with    |
-|                             | +0.5 ps.                                                                  |
+| ``csu_cluster:slack``       | Setup −28.1 ps at SS on the configuration bus into partitions 6 and 7,    |
+|                             | through the notch's split buffer. Hold passes (+5.2 ps at FF).            |
 +-----------------------------+---------------------------------------------------------------------------+
-| ``csu_cluster:electrical``  | 127 pins over the 320 ps slew limit at SS in signoff-06 (worst 654.8 ps), |
-|                             | on partition 3 and 7 spill outputs and the notch's split nets through the |
-|                             | half-spines. Signoff-05 had 9.                                            |
+| ``csu_cluster:electrical``  | 28 pins over the 320 ps slew limit at SS (worst 741.0 ps), 19 of them the |
+|                             | inputs of ECO buffers at the far loads of the notch's split nets.         |
+|                             | Signoff-06, without the repeater lanes, had 127.                          |
 +-----------------------------+---------------------------------------------------------------------------+
-| ``csu_cluster:clocks``      | One register clock pin at 62.0 ps against the 60 ps edge limit at TT in   |
-|                             | signoff-06.                                                               |
+| ``csu_cluster:ir``          | Static VDD drop 1.80% against the top's 1.6% share, in the spine's lowest |
+|                             | row above partition 5. With the partition's 0.30% the sum is 2.10%,       |
+|                             | over the 2% limit. VSS reads 0.87%.                                       |
++-----------------------------+---------------------------------------------------------------------------+
+| ``csu_cluster:placement``   | One filler 30.9 um from a tap, above the notch at the east strip.         |
++-----------------------------+---------------------------------------------------------------------------+
+| ``check-flat-sta``          | Flat timing across the hierarchy misses setup at SS by 35.2 ps (the       |
+|                             | configuration path) and hold at FF by 10.0 ps.                            |
++-----------------------------+---------------------------------------------------------------------------+
+| ``check-layout-cluster``    | No utilization bounds at the release commit, M7 capacitance +31.7%, and   |
+|                             | the placement margin. Partitions 3 and 7 lag the top's registers by 14.0  |
+|                             | and 4.9 ps at SS, within 25 ps, and by 45.9 and 37.3 ps at FF.            |
++-----------------------------+---------------------------------------------------------------------------+
+| ``check-layout-partition``  | The partition's placement margin, 52.6 ps against 40 ps.                  |
++-----------------------------+---------------------------------------------------------------------------+
+| ``cluster-abstract-notch``  | Release 1.0's LEF abstract obstructs the notch: cut it out of the         |
+|                             | cluster's obstruction in the chip's floorplan.                            |
 +-----------------------------+---------------------------------------------------------------------------+
 | ``partition-input-slew``    | Partition inputs over 320 ps, unseen before the views carried the limit   |
 |                             | (commit 3381f59). The wires that still break it are in the electrical     |
 |                             | row.                                                                      |
-+-----------------------------+---------------------------------------------------------------------------+
-| ``check-flat-sta``          | Flat timing across the hierarchy misses hold at FF by 12.6 ps in          |
-|                             | signoff-05 and 29.6 ps in signoff-06, and setup at SS by 26.0 ps in       |
-|                             | signoff-05.                                                               |
-+-----------------------------+---------------------------------------------------------------------------+
-| ``check-layout-cluster``    | No utilization bounds for the top, M7 capacitance (and M6 in signoff-06), |
-|                             | the clock offset of partition 3 (and 7 in signoff-06) from the top's      |
-|                             | registers, the placement margin and, in signoff-06, the clock tree's.     |
-+-----------------------------+---------------------------------------------------------------------------+
-| ``check-layout-partition``  | The partition's placement margin, 47.7 ps against 40 ps in signoff-05.    |
 +-----------------------------+---------------------------------------------------------------------------+
 | ``survivor-partition-92``,  | Surviving mutants within the bars. Five are shown by reasoning and        |
 | ``-93``, ``-101``,          | scratch proofs, none committed, to change nothing at the ports.           |
@@ -426,11 +434,19 @@ items stand in ``signoff/pending`` under the row names below.
 |                             | test was written for it.                                                  |
 +-----------------------------+---------------------------------------------------------------------------+
 
+Release 1.0's figures that differ from those of sections 4 and 6: the top's
+register clock arrival (its insertion from the cluster's ``core_clk`` pin)
+is 608.7 ps at SS and 403.6 ps at FF, with the port registers within
+31.8 ps of the mean at SS (limit 55.6 ps), and the cluster's power at TT is
+242.1 mW, 2.91 W for twelve clusters (estimates, from the SRAMs'
+typical-only model).
+
 8 Sources
 =========
 
 The figures come from ``signoff``'s reports (``report.json`` of each level)
-and the project's own check logs of runs signoff-05 and signoff-06, from
+and the project's own check logs of runs signoff-05, signoff-06 and
+signoff-07 (release 1.0), from
 signoff-05's LEF abstract, final DEF, scan chain files and supply-point
 file, and from the testbench. The twelve-cluster figures, the supply
 current and the summed IR drop are derived from them. The chip-level

@@ -160,6 +160,40 @@ figure. The partition's clock tree margin passes in signoff-05 by 0.6 ps.
 Global route, which times the guides with the layer RC of section 1, holds
 its margin at both levels in both runs.
 
+2.1 Release 1.0
+---------------
+
+Run signoff-07 (release 1.0, commit 679f67e) measured the margins below,
+with the margins as committed at that commit, in ps.
+
+============  ============  ======  =============  ==================
+Level         Stage         Margin  Error          Median, mean
+============  ============  ======  =============  ==================
+Partition     placement     148     52.6, missed   +134.6, +136.4
+Partition     clock tree    25      21.6           +21.6, +31.8
+Partition     global route  −2      22.7           −7.0, −1.1
+Top           placement     76      245.1, missed  +319.7, +321.1
+Top           clock tree    15      39.7           +23.5, +47.7
+Top           global route  8       32.9           −1.4, +16.4
+============  ============  ======  =============  ==================
+
+From commit 6030cb8 the partition's placement is timed with the clock
+arrivals of signoff-07's routed partition as ideal latencies, each register,
+clock gate and SRAM clock pin at its arrival at SS less the registers' mean
+(``flow/csu_partition/clock_latencies.txt``, written by
+``make clock-latencies``). Signoff-07's placement re-timed so reads
++101.2 ps above the extraction at the median, and a margin of 101 ps leaves
+a mean error of 32.6 ps, where the best single margin on ideal clocks left
+51.5 ps. The margin is fitted on signoff-07, so only a later run tests it.
+A block that takes this flow over should generate its own file from its
+first routed build. The top's placement is still timed on ideal clocks:
+its misses come from hold cells, not from skew.
+
+In the same run the top's M7 capacitance read +31.7% (0.1470 estimated,
+0.1116 fF/um extracted, 2,811 nets) and M6 −4.2%; every other layer of
+both levels was within 4.2%. From commit e557fa0 the top estimates M7 at
+0.1089 fF/um, the mean of signoff-06's and signoff-07's extraction.
+
 3 Sources
 =========
 

@@ -40,6 +40,8 @@ unchecked.
    signoff-05    partition  signoff PASS         +25.5     0      +7.3       0         0       5,293       ``signoff-05-clean-make.rst``
    signoff-05    top        signoff (fail)       -14.6     -117   +2.7       0         0       4,655       ``signoff-05-clean-make.rst``
    signoff-06    top        signoff (fail)       +0.5      0      +4.8       0         0       4,750       ``signoff-06-view-limits-top.rst``
+   signoff-07    partition  signoff PASS         +22.7     0      +6.4       0         0       5,291       ``signoff-07-release.rst``
+   signoff-07    top        signoff (fail)       -28.1     -57    +5.2       0         0       4,786       ``signoff-07-release.rst``
    cluster-01    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-01-polygon.rst``
    cluster-02    top        power grid           n/a       n/a    n/a        n/a       n/a     n/a         ``cluster-02-mesh.rst``
    cluster-03    top        placement            +20.8     0      n/a        n/a       n/a     n/a         ``cluster-03-place.rst``
@@ -154,6 +156,12 @@ Notes on the table:
 * signoff-06 is make's top from detailed route on, at 3381f59, on
   cluster-20's global route in signoff-02's clone; its columns read as
   signoff-05's.
+* signoff-07 is one ``make signoff`` from a clean checkout of 679f67e,
+  release 1.0, both levels; its columns read as signoff-05's. The top's
+  verdict was FAIL on placement (one tap distance), IR and a stale pending
+  row (clocks), and open on slack and electrical.
+* repeat-01's WNS is the rebuilt global route's worst endpoint, against
+  +18.9 ps in signoff-07 from the same placement inputs.
 * cluster-18 and cluster-19 are make's ECO and finishing stage with the
   changed ECO on signoff-03's routed top, in that run's clone; their
   timing is from ``signoff run --only slack,electrical``, their DRC count
