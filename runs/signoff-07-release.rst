@@ -119,7 +119,14 @@ signoff-02's partition, to the tenth of a ps.
                 with the eight partitions
 
 ``signoff run signoff/csu_cluster.toml --release -j 8`` on the same
-databases: see below.
+databases::
+
+    SIGNOFF FAIL csu_cluster (not signed off): 25 passed; failed:
+    placement, ir, slack, clocks, electrical; not applicable: frozen,
+    antenna, rebuilt, faults
+
+The release bars allow no open item, so slack and electrical fail there,
+and clocks fails on the same stale pending row.
 
 Own checks: check-supply-sources, check-scan-cluster and
 check-scan-paths-cluster pass; check-layout-cluster is open (no
