@@ -941,7 +941,8 @@ clock pin at its arrival at SS less the registers' mean
 clocks alone the best single margin left 51.5 ps on signoff-07, because
 clock gate enables and SRAM paths see a clock up to 80 ps earlier than the
 registers once the tree is built. With the latencies the same placement
-came within 32.6 ps of the extraction about a margin of 101 ps. The
+came within 32.6 ps of the extraction about a margin of 101 ps, and a
+later trial build (partition-15) came within 27.9 ps of its own. The
 partition's clock tree margin is 25 ps and its global route margin -2 ps.
 
 The top's placement margin has no single value that holds: the worst

@@ -64,6 +64,7 @@ unchecked.
    cluster-20    top        trial global route   -3.7      -3.7   +1.3       0         n/a     n/a         ``cluster-20-view-input-limits.rst``
    cluster-21    top        ECO (no signoff)     -24.6     -192   -12.5      0         0       n/a         ``cluster-21-repeater-lanes.rst``
    repeat-01     partition  global route         +11.4     n/a    n/a        0         n/a     n/a         ``repeat-01-mirroring.rst``
+   partition-15  partition  GDS (trial)          +1.0      0      +5.7       0         0       n/a         ``partition-15-placement-latencies.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:
@@ -160,6 +161,8 @@ Notes on the table:
   release 1.0, both levels; its columns read as signoff-05's. The top's
   verdict was FAIL on placement (one tap distance), IR and a stale pending
   row (clocks), and open on slack and electrical.
+* partition-15 ran on 4 threads; its timing is the flow's own extraction
+  at the finishing stage, not ``signoff``'s.
 * repeat-01's WNS is the rebuilt global route's worst endpoint, against
   +18.9 ps in signoff-07 from the same placement inputs.
 * cluster-18 and cluster-19 are make's ECO and finishing stage with the

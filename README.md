@@ -42,7 +42,7 @@ from run signoff-07 at commit 679f67e unless the row names another run.
 | Partition IR drop | 0.4% | 0.30% | `signoff` ir |
 | Partition size | about 27,000 cells, 53% at the start | 30,506 synthesized at 32 contexts, 34,382 placed; 53.4% at floorplan, 58.3% routed | `signoff` size, `check-layout-partition` |
 | Partition insertion at SS | 250 ps | 229.8 ps from the clock pin | `check-layout-partition` |
-| Partition stage margins | within 40 ps | placement 52.6 ps (missed; fix at 6030cb8 untested in a clean make), clock tree 21.6, global route 22.7 | `check-layout-partition` |
+| Partition stage margins | within 40 ps | placement 52.6 ps (missed; with the fix at 6030cb8, trial partition-15 read 27.9 ps), clock tree 21.6, global route 22.7 | `check-layout-partition` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 items passed; `--release` SIGNOFF FAIL, 25 passed, with slack and electrical failing too, since the release bars allow nothing open | `signoff run` |
 | Top setup at SS, hold at FF | met | -28.1 ps (configuration bus into partition 7, 6 endpoints, missed); hold +5.2 ps | `signoff` slack |
 | Top slew at every corner | at most 320 ps | 28 pins over at SS, worst 741.0 ps at an ECO buffer's input beside the notch (missed; 127 in signoff-06 before the repeater lanes) | `signoff` electrical |
@@ -64,7 +64,7 @@ Since release 1.0, main carries changes that no clean make has run yet:
   rebuilt from the same inputs gives the same database byte for byte (run
   repeat-01, shown from placement to global route at both levels);
 - the partition's placement times its paths with the last build's clock
-  arrivals as latencies (commit 6030cb8; trial run partition-15);
+  arrivals as latencies (commit 6030cb8), and a 4-thread trial build passed its layout check with a placement margin error of 27.9 ps (run partition-15);
 - the top's utilization bounds (3134dd7), its M7 capacitance refit
   (e557fa0), and its hand-off views with the notch cut out of the LEF's
   obstructions and the 320 ps input limit (6af86a9).
