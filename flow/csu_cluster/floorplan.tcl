@@ -305,6 +305,85 @@ foreach segment [$block getRows] {
 }
 puts "floorplan: $removed taps and end caps removed beside the notch, $added added in the clock gap"
 
+# Row ends at the blockages
+# tapcell ends each row with an end cap, and those under the hard blockages
+# are removed above, so a row that now ends at a blockage can reach further
+# than the tap distance past its last tap. In signoff-07 a filler in the
+# upper lane's top row, at x = 553.7 um beside the east strip's blockage,
+# stood 30.888 um from the nearest tap against the 30 um rule. Each stretch
+# of a row clear of the hard blockages therefore gets a tap at either end
+# that lies more than the tap distance from the stretch's nearest tap.
+set tap_distance [ord::microns_to_dbu 25.0]
+set tap_width [$tap_master getWidth]
+set taps_by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
+    set box [$inst getBBox]
+    dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set ended 0
+foreach segment [$block getRows] {
+  set box [$segment getBBox]
+  set stretches [list [list [$box xMin] [$box xMax]]]
+  foreach keepout $keepouts {
+    lassign $keepout left bottom right top
+    if {$top <= [$box yMin] || $bottom >= [$box yMax]} {
+      continue
+    }
+    set cut {}
+    foreach stretch $stretches {
+      lassign $stretch x0 x1
+      if {$right <= $x0 || $left >= $x1} {
+        lappend cut $stretch
+        continue
+      }
+      if {$left > $x0} {
+        lappend cut [list $x0 $left]
+      }
+      if {$right < $x1} {
+        lappend cut [list $right $x1]
+      }
+    }
+    set stretches $cut
+  }
+  set taps {}
+  if {[dict exists $taps_by_row [$box yMin]]} {
+    set taps [dict get $taps_by_row [$box yMin]]
+  }
+  foreach stretch $stretches {
+    lassign $stretch x0 x1
+    if {$x1 - $x0 < 2 * $tap_width} {
+      continue
+    }
+    set inside [lmap tap $taps {
+      if {[lindex $tap 0] >= $x0 && [lindex $tap 1] <= $x1} { set tap } else { continue }
+    }]
+    # Sites count from the row's origin.
+    set first [expr {[$box xMin] + ($x0 - [$box xMin] + $site_width - 1) / $site_width * $site_width}]
+    set last [expr {[$box xMin] + ($x1 - $tap_width - [$box xMin]) / $site_width * $site_width}]
+    foreach {end x} [list $x0 $first $x1 $last] {
+      set near 0
+      foreach tap $inside {
+        if {abs([lindex $tap 0] - $end) <= $tap_distance || abs([lindex $tap 1] - $end) <= $tap_distance} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        continue
+      }
+      set tap [odb::dbInst_create $block $tap_master TAP_ROW_END_$ended]
+      $tap setOrient [$segment getOrient]
+      $tap setLocation $x [$box yMin]
+      $tap setPlacementStatus FIRM
+      lappend inside [list $x [expr {$x + $tap_width}]]
+      incr ended
+    }
+  }
+}
+puts "floorplan: $ended taps added at row ends beside the blockages"
+
 # ============================================================================
 # Ports
 # ============================================================================

@@ -44,11 +44,18 @@ add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 # ============================================================================
 # Partitions
 # ============================================================================
-# The halo is the rows' clearance, so the rails and M5 straps of the cluster
-# grid stop short of the abstract's obstructions.
+# The halo keeps the cluster grid's M5 straps 4 sites clear of the
+# partitions' sides. Above and below a partition it is 0: the rows already
+# keep one row's clearance, and pdngen cuts a strap short of the halo by more
+# than the halo, so with 0.27 um there the straps ended at the second rail
+# of the spine, and its first and last rails, at 113.94 and 162.0 um, were
+# fed only at the channels between the columns, 135 um apart. In signoff-07
+# a clock buffer in the middle of such a span read 1.80% of static VDD drop
+# against 1.6% (stray_clock_buffer_18 above partition 5). With 0 the straps
+# end 0.247 um from the abstract's edge, at the via to that rail.
 
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells csu_partition \
-  -orient {R0 MX} -halo {0.216 0.27 0.216 0.27}
+  -orient {R0 MX} -halo {0.216 0.0 0.216 0.0}
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 pdngen
