@@ -118,22 +118,3 @@ proc split_loads {loads size} {
   return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
                  [split_loads [lrange $sorted $half end] $size]]
 }
-
-# A point ({x y} in dbu) on a partition moves off it, offset beyond its
-# nearest edge; any other point stays.
-proc off_partitions {x y boxes offset} {
-  foreach box $boxes {
-    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-      set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
-                     [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-      switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
-        0 { set x [expr {[$box xMin] - $offset}] }
-        1 { set x [expr {[$box xMax] + $offset}] }
-        2 { set y [expr {[$box yMin] - $offset}] }
-        3 { set y [expr {[$box yMax] + $offset}] }
-      }
-      break
-    }
-  }
-  return [list $x $y]
-}

@@ -37,6 +37,69 @@ report_corner_slack "routed"
 
 set block [ord::get_db_block]
 notch_geometry
+
+# Mends halfway
+# mend_slew puts its buffer at the loads, and the driver's buffer below
+# stands beside the driver, so the wire between them stays whole. In
+# signoff-07, 19 such wires read 331 to 741 ps at SS: 100 to 230 um apart
+# and routed in the ECO over 170 to 350 um (notch_lower_246: 9.3 kOhm and
+# 61 fF, 47 um of it on M2). A mend buffer at least `far` dbu from its
+# driver is therefore moved halfway towards it, which halves both wires'
+# resistance and capacitance for the same cells and nets. A chain of
+# repeaters every 60 um (run cluster-22) cleared those wires too, but its
+# 107 further nets congested the notch's face, where column 3's rerouted
+# nets then detoured over M7. A point on a partition goes 1 um beyond its
+# nearest edge; one beside the notch goes to the lane (clear_notch_sides).
+# Returns the number of buffers moved.
+proc midway_mends {far} {
+  set block [ord::get_db_block]
+  set offset [ord::microns_to_dbu 1.0]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match slew_mend_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $far} {
+      continue
+    }
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+    foreach box $boxes {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                       [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+          0 { set x [expr {[$box xMin] - $offset}] }
+          1 { set x [expr {[$box xMax] + $offset}] }
+          2 { set y [expr {[$box yMin] - $offset}] }
+          3 { set y [expr {[$box yMax] + $offset}] }
+        }
+        break
+      }
+    }
+    $inst setLocation $x $y
+    incr moved
+  }
+  return $moved
+}
 # Setup margin
 # Signoff's extraction read the worst path 16.1 ps worse than this stage's
 # (signoff-05: +1.5 ps here, -14.6 ps in signoff on cluster_response_error
@@ -150,6 +213,7 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # first, while the extraction is still what the timer reads.
   if {$electrical > 0} {
     utl::info FLW 546 "[mend_slew] buffers put at the loads of nets over the slew limit"
+    utl::info FLW 554 "[midway_mends [ord::microns_to_dbu [setting DRIVER_BUFFER_DISTANCE 40]]] of them moved halfway to their drivers"
     repair_design
   }
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
@@ -160,17 +224,17 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
     }
   }
 
-  # Distant loads
+  # Single distant loads
   # A buffer at the load, as the mend above puts it, leaves the long wire on
   # the weak driver, and signoff-03 kept fill_valid[7], three hint lane
   # valids and one port buffer's net over the slew limit. A net that was
-  # over the limit and, after the mends, has its loads within LOAD_SPREAD
-  # (20 um) of one another and at least DRIVER_BUFFER_DISTANCE (40 um) from
-  # its driver therefore gets a BUFx6f beside the driver. 40 um of wire is
-  # about 8 fF on M4 to M6 (0.18 to 0.2 fF/um), inside the 10 fF that the
-  # partition outputs are sized for; a nearer load is one that the mend or
-  # repair has buffered already. This runs last, because the timer keeps
-  # the extracted wire on the driver's side until the net is routed again.
+  # over the limit and, after the mends, has one load at least 40 um
+  # (DRIVER_BUFFER_DISTANCE) from its driver therefore gets a BUFx6f beside
+  # the driver. 40 um of wire is about 8 fF on M4 to M6 (0.18 to 0.2 fF/um),
+  # inside the 10 fF that the partition outputs are sized for; a nearer
+  # load is one that the mend or repair has buffered already. This runs
+  # last, because the timer keeps the extracted wire on the driver's side
+  # until the net is routed again.
   # Partition outputs get one too. Signoff-04 kept 12 nets that partitions
   # 3 and 7 drive into column 3's stage and the status counters, 28 to 49 fF
   # of wire behind output buffers sized for 10 fF. Their buffer is put 1 um
@@ -178,32 +242,10 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # beside the notch, clear_notch_sides moves it to the notch's face at the
   # same height, which the route passes on its way west, and the gap at the
   # partitions' clock pin keeps the one whose pin lies in it.
-  # Repeaters along the way
-  # One buffer at each end of a long wire leaves the wire whole. In
-  # signoff-07, 19 nets from such a driver buffer to a mend buffer at the
-  # far load read 331 to 741 ps at SS: 100 to 230 um apart, routed in the
-  # ECO over 170 to 350 um (up to 47 um of it on M2, 9.3 kOhm and 61 fF on
-  # notch_lower_246), since the rerouted nets take what the routed ones
-  # leave. A net whose loads lie further than REPEATER_SPACING (60 um) away
-  # therefore gets a chain: after the driver's buffer, one more at each
-  # REPEATER_SPACING on the straight line to the loads' centre. 60 um routed
-  # over 1.7 times its length on those layers is about 3 kOhm and 20 fF,
-  # near 80 ps of edge behind a BUFx6f. A repeater that falls on a partition
-  # goes 1 um off its nearest edge, and one beside the notch goes to the
-  # lane on its side (clear_notch_sides).
   set driver_buffer [lindex [get_lib_cells BUFx6f_ASAP7_75t_R] 0]
   set dbu [$block getDbUnitsPerMicron]
   set offset [ord::microns_to_dbu 1.0]
-  set spread_limit [ord::microns_to_dbu [setting LOAD_SPREAD 20]]
-  set spacing [ord::microns_to_dbu [setting REPEATER_SPACING 60]]
-  set partition_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend partition_boxes [$inst getBBox]
-    }
-  }
   set driver_buffers 0
-  set chain_buffers 0
   foreach name [dict keys $slew_drivers] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq "" || [$pin net] eq "NULL" || [$pin net] eq ""} {
@@ -216,11 +258,9 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
     }
     set drivers {}
     set loads {}
-    set a_load ""
     foreach bterm [$db_net getBTerms] {
       set box [$bterm getBBox]
       lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      set a_load $bterm
     }
     foreach iterm [$db_net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -228,33 +268,19 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
       } elseif {[$iterm isInputSignal]} {
         lassign [$iterm getAvgXY] found x y
         lappend loads [list $x $y]
-        set a_load $iterm
       }
     }
-    if {[llength $drivers] != 1 || [llength $loads] == 0} {
+    if {[llength $drivers] != 1 || [llength $loads] != 1} {
       continue
     }
-    set load_xs [lmap load $loads {lindex $load 0}]
-    set load_ys [lmap load $loads {lindex $load 1}]
-    set load_x0 [tcl::mathfunc::min {*}$load_xs]
-    set load_x1 [tcl::mathfunc::max {*}$load_xs]
-    set load_y0 [tcl::mathfunc::min {*}$load_ys]
-    set load_y1 [tcl::mathfunc::max {*}$load_ys]
-    if {$load_x1 - $load_x0 + $load_y1 - $load_y0 > $spread_limit} {
-      continue
-    }
-    set load_x [expr {($load_x0 + $load_x1) / 2}]
-    set load_y [expr {($load_y0 + $load_y1) / 2}]
     set driver [lindex $drivers 0]
     lassign [$driver getAvgXY] found x y
     # A load that the mend or repair has brought near the driver needs
     # nothing more.
-    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-    if {$distance < $near} {
+    lassign [lindex $loads 0] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) < $near} {
       continue
     }
-    set start_x $x
-    set start_y $y
     if {[[[$driver getInst] getMaster] isBlock]} {
       # Out across the partition's edge nearest to the pin.
       set box [[$driver getInst] getBBox]
@@ -267,39 +293,13 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
         3 { set y [expr {[$box yMax] + $offset}] }
       }
     }
-    set places [list [list $x $y]]
-    set count [expr {int(ceil(double($distance) / $spacing))}]
-    for {set k 1} {$k < $count} {incr k} {
-      set px [expr {round($start_x + ($load_x - $start_x) * double($k) / $count)}]
-      set py [expr {round($start_y + ($load_y - $start_y) * double($k) / $count)}]
-      lappend places [off_partitions $px $py $partition_boxes $offset]
-    }
-    set current $net
-    set first 1
-    foreach place $places {
-      lassign $place px py
-      if {$first} {
-        set buffer_name slew_driver_$driver_buffers
-        set net_name slew_driver_net_$driver_buffers
-        incr driver_buffers
-      } else {
-        set buffer_name slew_repeater_$chain_buffers
-        set net_name slew_repeater_net_$chain_buffers
-        incr chain_buffers
-      }
-      insert_buffer -buffer_cell $driver_buffer -net $current \
-        -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
-        -buffer_name $buffer_name -net_name $net_name
-      # insert_buffer appends a number to the names given, so the new net
-      # is found from a load.
-      set current [get_nets [[$a_load getNet] getName]]
-      set first 0
-    }
-    utl::info FLW 548 [format "%s: %d buffers from %s over %.1f um" [get_full_name $net] \
-      [llength $places] $name [expr {double($distance) / $dbu}]]
+    insert_buffer -buffer_cell $driver_buffer -net $net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_driver_$driver_buffers -net_name slew_driver_net_$driver_buffers
+    utl::info FLW 548 "[get_full_name $net]: slew_driver_$driver_buffers beside $name"
+    incr driver_buffers
   }
-  utl::info FLW 553 "$chain_buffers repeaters put along the way to distant loads"
-  utl::info FLW 547 "$driver_buffers buffers put beside the drivers of nets over the slew limit with their loads together"
+  utl::info FLW 547 "$driver_buffers buffers put beside the drivers of nets over the slew limit with one load"
 
   # Cells that kept their master and place are held while the new and
   # resized ones are legalized. A resized cell held where it stood overlapped
