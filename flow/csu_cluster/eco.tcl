@@ -41,9 +41,9 @@ notch_geometry
 # Mends halfway
 # mend_slew puts its buffer at the loads, and the driver's buffer below
 # stands beside the driver, so the wire between them stays whole. In
-# signoff-07, 19 such wires read 331 to 741 ps at SS: 100 to 230 um apart
-# and routed in the ECO over 170 to 350 um (notch_lower_246: 9.3 kOhm and
-# 61 fF, 47 um of it on M2). A mend buffer at least `far` dbu from its
+# signoff-07, 19 such wires read 331 to 741 ps at SS: 90 to 240 um apart
+# and routed in the ECO over 200 to 380 um (notch_lower_246: 346 um, 94 um
+# of it on M2, 9.3 kOhm and 61 fF). A mend buffer at least `far` dbu from its
 # driver is therefore moved halfway towards it, which halves both wires'
 # resistance and capacitance for the same cells and nets. A chain of
 # repeaters every 60 um (run cluster-22) cleared those wires too, but its
