@@ -65,6 +65,8 @@ unchecked.
    cluster-21    top        ECO (no signoff)     -24.6     -192   -12.5      0         0       n/a         ``cluster-21-repeater-lanes.rst``
    repeat-01     partition  global route         +11.4     n/a    n/a        0         n/a     n/a         ``repeat-01-mirroring.rst``
    partition-15  partition  GDS (trial)          +1.0      0      +5.7       0         0       n/a         ``partition-15-placement-latencies.rst``
+   cluster-22    top        ECO trial            -241.9    n/a    +5.1       n/a       0       n/a         ``cluster-22-eco-mend-trials.rst``
+   cluster-23    top        ECO trial            -80.1     n/a    +5.0       n/a       0       n/a         ``cluster-22-eco-mend-trials.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:
@@ -163,6 +165,9 @@ Notes on the table:
   row (clocks), and open on slack and electrical.
 * partition-15 ran on 4 threads; its timing is the flow's own extraction
   at the finishing stage, not ``signoff``'s.
+* cluster-22 and cluster-23 are the ECO stage alone, 4 threads, on
+  signoff-07's routed top; their timing is a scratch extraction with
+  signoff's rules, which read signoff-07's ECO as ``signoff`` did.
 * repeat-01's WNS is the rebuilt global route's worst endpoint, against
   +18.9 ps in signoff-07 from the same placement inputs.
 * cluster-18 and cluster-19 are make's ECO and finishing stage with the

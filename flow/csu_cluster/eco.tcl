@@ -37,69 +37,6 @@ report_corner_slack "routed"
 
 set block [ord::get_db_block]
 notch_geometry
-
-# Mends halfway
-# mend_slew puts its buffer at the loads, and the driver's buffer below
-# stands beside the driver, so the wire between them stays whole. In
-# signoff-07, 19 such wires read 331 to 741 ps at SS: 90 to 240 um apart
-# and routed in the ECO over 200 to 380 um (notch_lower_246: 346 um, 94 um
-# of it on M2, 9.3 kOhm and 61 fF). A mend buffer at least `far` dbu from its
-# driver is therefore moved halfway towards it, which halves both wires'
-# resistance and capacitance for the same cells and nets. A chain of
-# repeaters every 60 um (run cluster-22) cleared those wires too, but its
-# 107 further nets congested the notch's face, where column 3's rerouted
-# nets then detoured over M7. A point on a partition goes 1 um beyond its
-# nearest edge; one beside the notch goes to the lane (clear_notch_sides).
-# Returns the number of buffers moved.
-proc midway_mends {far} {
-  set block [ord::get_db_block]
-  set offset [ord::microns_to_dbu 1.0]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend boxes [$inst getBBox]
-    }
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![string match slew_mend_* [$inst getName]]} {
-      continue
-    }
-    set net [[$inst findITerm A] getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    lassign [$inst getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) < $far} {
-      continue
-    }
-    set x [expr {($x + $driver_x) / 2}]
-    set y [expr {($y + $driver_y) / 2}]
-    foreach box $boxes {
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-        set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
-                       [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-        switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
-          0 { set x [expr {[$box xMin] - $offset}] }
-          1 { set x [expr {[$box xMax] + $offset}] }
-          2 { set y [expr {[$box yMin] - $offset}] }
-          3 { set y [expr {[$box yMax] + $offset}] }
-        }
-        break
-      }
-    }
-    $inst setLocation $x $y
-    incr moved
-  }
-  return $moved
-}
 # Setup margin
 # Signoff's extraction read the worst path 16.1 ps worse than this stage's
 # (signoff-05: +1.5 ps here, -14.6 ps in signoff on cluster_response_error
@@ -213,7 +150,6 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # first, while the extraction is still what the timer reads.
   if {$electrical > 0} {
     utl::info FLW 546 "[mend_slew] buffers put at the loads of nets over the slew limit"
-    utl::info FLW 554 "[midway_mends [ord::microns_to_dbu [setting DRIVER_BUFFER_DISTANCE 40]]] of them moved halfway to their drivers"
     repair_design
   }
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
