@@ -5,6 +5,11 @@
 # A register more than stray_um from its leaf buffer gets a buffer of its
 # own. Strays of one leaf can lie apart, so each new buffer takes those
 # within group_um of the farthest one left, and stands at their centroid.
+# The buffer hangs on the leaf's input net, beside the leaf, so its
+# registers keep the tree's depth. Behind the leaf, as first built, it
+# added a stage: in signoff-08's partition three port registers of spill
+# slot 0 sat behind stray_clock_buffer_53 after their leaf, 52 ps later at
+# SS, and the port skew read 92.6 ps against 55.6.
 proc split_stray_sinks {stray_um group_um} {
   set block [ord::get_db_block]
   set stray_limit [ord::microns_to_dbu $stray_um]
@@ -17,6 +22,7 @@ proc split_stray_sinks {stray_um group_um} {
     }
     lassign [$inst getLocation] driver_x driver_y
     set leaf_net [[$inst findITerm Y] getNet]
+    set input_net [[$inst findITerm A] getNet]
     set far {}
     foreach iterm [$leaf_net getITerms] {
       if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
@@ -62,7 +68,7 @@ proc split_stray_sinks {stray_um group_um} {
       set buffer [odb::dbInst_create $block $stray_master stray_clock_buffer_$strays]
       $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
       $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $leaf_net
+      [$buffer findITerm A] connect $input_net
       set net [odb::dbNet_create $block clknet_stray_$strays]
       $net setSigType CLOCK
       [$buffer findITerm Y] connect $net
