@@ -67,6 +67,7 @@ unchecked.
    partition-15  partition  GDS (trial)          +1.0      0      +5.7       0         0       n/a         ``partition-15-placement-latencies.rst``
    cluster-22    top        ECO trial            -241.9    n/a    +5.1       n/a       0       n/a         ``cluster-22-eco-mend-trials.rst``
    cluster-23    top        ECO trial            -80.1     n/a    +5.0       n/a       0       n/a         ``cluster-22-eco-mend-trials.rst``
+   partition-16  partition  GDS, signoff         +21.3     0      +6.0       0         0       n/a         ``partition-16-stray-depth.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:
@@ -165,6 +166,9 @@ Notes on the table:
   row (clocks), and open on slack and electrical.
 * partition-15 ran on 4 threads; its timing is the flow's own extraction
   at the finishing stage, not ``signoff``'s.
+* partition-16 is make's partition from the clock tree on at 1fa922a, on
+  signoff-08's scan database, with ``make signoff-partition``; its figures
+  are ``signoff``'s, its verdict FAIL on port skew at SS (56.2 ps).
 * cluster-22 and cluster-23 are the ECO stage alone, 4 threads, on
   signoff-07's routed top; their timing is a scratch extraction with
   signoff's rules, which read signoff-07's ECO as ``signoff`` did.
