@@ -67,7 +67,9 @@ unchecked.
    partition-15  partition  GDS (trial)          +1.0      0      +5.7       0         0       n/a         ``partition-15-placement-latencies.rst``
    cluster-22    top        ECO trial            -241.9    n/a    +5.1       n/a       0       n/a         ``cluster-22-eco-mend-trials.rst``
    cluster-23    top        ECO trial            -80.1     n/a    +5.0       n/a       0       n/a         ``cluster-22-eco-mend-trials.rst``
-   partition-16  partition  GDS, signoff         +21.3     0      +6.0       0         0       n/a         ``partition-16-stray-depth.rst``
+   signoff-08    partition  signoff (fail)       +12.8     0      +5.7       0         0       5,300       ``signoff-08-clean-make.rst``
+   signoff-08    top        signoff (fail)       -334.8    -10k   +5.7       0         416     4,760       ``signoff-08-clean-make.rst``
+   partition-16  partition  signoff (fail)       +21.3     0      +6.0       0         0       n/a         ``partition-16-stray-depth.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:
@@ -166,6 +168,13 @@ Notes on the table:
   row (clocks), and open on slack and electrical.
 * partition-15 ran on 4 threads; its timing is the flow's own extraction
   at the finishing stage, not ``signoff``'s.
+* signoff-08 is ``make signoff`` at 480cdad from a clean clone (commits
+  brought in before the stages that read them, see its record), both
+  levels; its columns read as signoff-05's (the top's TNS, -10,100 ps, is
+  shortened to -10k). The top's DRC count is the
+  ECO router's, which ``signoff``'s routing check did not see. The partition's
+  verdict was FAIL on port skew, the top's FAIL on port skew, levels and
+  two stale pending rows, and open on slack and electrical.
 * partition-16 is make's partition from the clock tree on at 1fa922a, on
   signoff-08's scan database, with ``make signoff-partition``; its figures
   are ``signoff``'s, its verdict FAIL on port skew at SS (56.2 ps).

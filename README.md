@@ -59,15 +59,46 @@ from run signoff-07 at commit 679f67e unless the row names another run.
 | SLVT share | at most 28% | partition 2.6%, top 2.5%, 2.6% overall | `check-layout-partition`, `check-layout-cluster` |
 | Power at TT | reported | 29.5 mW a partition, 242.1 mW a cluster (estimates) | `signoff` power |
 
-Since release 1.0, main carries changes that no clean make has run yet:
-- placement and the tree mirror in a session of their own, so that a stage
-  rebuilt from the same inputs gives the same database byte for byte (run
-  repeat-01, shown from placement to global route at both levels);
-- the partition's placement times its paths with the last build's clock
-  arrivals as latencies (commit 6030cb8), and a 4-thread trial build passed its layout check with a placement margin error of 27.9 ps (run partition-15);
-- the top's utilization bounds (3134dd7), its M7 capacitance refit
-  (e557fa0), and its hand-off views with the notch cut out of the LEF's
-  obstructions and the 320 ps input limit (6af86a9).
+## After release 1.0: run signoff-08
+
+Run signoff-08 is `make signoff` at commit 480cdad from a clean clone, the
+first make with the changes since the release (`runs/signoff-08-clean-make.rst`).
+**Neither level is signed off by it.**
+
+- Fixed and passing at the top: every tap within 24.9 um (row-end taps,
+  8826c87), and static IR drop 1.43% on VDD, 0.98% on VSS, since the
+  spine's edge rails now have their M5 vias (same commit).
+- Fixed at the partition: its own layout check passes, the placement
+  margin's mean error now 27.9 ps, with placement timed on the last
+  build's clock latencies (6030cb8).
+- New misses: the latencies left registers far from their gated groups,
+  and the partition's port skew read 92.6 ps at SS against 55.6 ps; from
+  commit 1fa922a the stray clock buffers stand at the leaf's depth, and
+  trial partition-16 read 56.2 ps (0.6 ps over, `runs/partition-16-stray-depth.rst`).
+  The latencies also moved the partition's spill outputs 130 to 140 ps
+  later within their budget, and the top's setup fell to -334.8 ps at SS
+  from partition 7 into column 3's stage, with 163 slew pins at the
+  notch's crowded face and one top port register 71.9 ps off the mean
+  clock arrival.
+- Two ECO changes for the long wires at the face made signoff-07's top
+  worse (runs cluster-22 and cluster-23) and were taken out.
+
+| Figure | Specification | Signoff-08 (480cdad) |
+|---|---|---|
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 items passed: port skew 92.6 ps at SS |
+| Partition setup at SS, hold at FF | met | +12.8 ps, +5.7 ps |
+| Partition stage margins | within 40 ps | placement 27.9 ps, clock tree 17.4, global route 17.1 (`check-layout-partition` passes) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 items passed |
+| Top setup at SS, hold at FF | met | -334.8 ps (132 endpoints), +5.7 ps |
+| Top slew | at most 320 ps | 163 pins over at SS, worst 904.5 ps |
+| Top IR drop | 1.6% | VDD 1.43%, VSS 0.98% |
+| Top taps | at most 30 um | 24.9 um |
+| Top clock edge at TT | at most 60 ps | 52.3 ps |
+| Flat timing | met at SS and FF | SS setup -233.7 ps, FF hold -13.3 ps |
+| Top M7 capacitance before routing | within 5% | -7.4% after the refit (+31.7% in signoff-07) |
+
+Main at its last commit carries the stray-buffer change that no make of
+both levels has run.
 
 The open items stand in `signoff/pending`; the table of runs is
 `runs/index.rst`. The hand-off views are described in `doc/handoff.rst`,
