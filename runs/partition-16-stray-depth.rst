@@ -46,4 +46,12 @@ first buffer over a long wire (67.5 ps through the gate, 57.9 ps edge),
 so the whole gated group lags. Placing each gated tree's first buffer at
 its gate, or a stronger gate, is the next step; it has not been tried.
 
+Its own checks pass except ``check-layout-partition``: the clock wire's
+capacitance estimate read 5.4% above extraction (0.1808 against 0.1716
+fF/um over 794 nets) against the 5% limit, +1.7% the other way in
+signoff-08; the stray buffers' inputs now hang on longer wires from the
+leaf's input net, which may account for it, but the nets were not
+compared. Its stage margins pass (placement 33.8 ps,
+clock tree 23.4 ps, global route 17.6 ps against 40).
+
 Not run: the top on these views, and a clean make at 1fa922a.

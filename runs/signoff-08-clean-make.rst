@@ -11,9 +11,9 @@ rest on the typical-only view, so their figures are estimates.
 Commits were brought into the clone while make ran, each before any stage
 that reads the files it changes: 5fa96fd before ``make signoff`` started
 (the top's floorplan taps, its grid halo and the ECO's halfway mends), and
-480cdad at 00:20, while the top was in detailed route, which puts the
+480cdad shortly after 00:10, while the top was in detailed route, which puts the
 ECO's mends back as at 2f1a203. The partition's files are the same at all
-three commits, and every top stage that ran before 00:20 reads only files
+three commits, and every top stage that ran before then reads only files
 that are the same at 480cdad. The run is therefore that of a clean make at
 480cdad. It is the first make with the post-release changes: mirroring in
 its own session, the partition's placement with clock latencies
@@ -164,6 +164,9 @@ verdict is in the clone's summary only.
    Signoff-08's routed top, wires by layer (``flow/common/picture.tcl``).
    The tall wires over partitions 3 and 7 are column 3's nets, routed up
    and down on M7 around the notch's crowded face.
+
+The figures that ``--record`` wrote to the clone's ``runs/signoff.csv``
+were not committed; that file still holds release 1.0's.
 
 Not run: ``signoff run --release``, and the hand-off views were not
 compared with release 1.0's.
