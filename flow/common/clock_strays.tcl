@@ -82,3 +82,46 @@ proc split_stray_sinks {stray_um group_um} {
   }
   return $strays
 }
+
+# A clock gate that drives its gated tree's first buffer over a long wire
+# is made stronger. The tree builder puts a large gated group's first
+# buffer at the registers' middle, and legalization in the dense spill
+# buffer pushed it further: spill slot 2's gate stood 22 um from it, took
+# 67.5 ps at SS and made its registers the latest ports (partition 16).
+# Moving the buffer beside the gate did not hold, since legalization put
+# it back 22 um away. Gates whose first buffer stands more than far_um
+# away take the master named. Returns the number changed; the caller
+# legalizes.
+proc strengthen_far_gates {far_um master_name} {
+  set block [ord::get_db_block]
+  set far [ord::microns_to_dbu $far_um]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 314 "no master $master_name"
+  }
+  set changed 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getMaster] eq $master} {
+      continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set distance 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {max($distance, abs($x - $gate_x) + abs($y - $gate_y))}]
+      }
+    }
+    if {$distance > $far} {
+      utl::info FLW 313 "[$gate getName] [[$gate getMaster] getName] to $master_name,\
+        [format %.1f [ord::dbu_to_microns $distance]] um from its farthest load"
+      $gate swapMaster $master
+      incr changed
+    }
+  }
+  return $changed
+}

@@ -79,6 +79,25 @@ proc clear_notch_sides {} {
       continue
     }
     set box [$inst getBBox]
+    # The lanes hold repeaters only. Placement left column 3's spill merges
+    # (AO222) and two return-path registers in them, up to 70 um east of
+    # the face, so that partition 7's outputs ran round the face and back
+    # and then 140 um west to their stage registers (signoff-08, -334.8 ps).
+    if {[$box xMax] > $::notch_x && !([is_repeater $inst] && ![serves_both_sides $inst])} {
+      set in_lane 0
+      foreach lane $::lanes {
+        lassign $lane bottom top
+        if {[$box yMax] > $bottom && [$box yMin] < $top} {
+          set in_lane 1
+          break
+        }
+      }
+      if {$in_lane} {
+        $inst setLocation [expr {$::face_x - [$box getDX]}] [$box yMin]
+        incr moved
+        continue
+      }
+    }
     foreach keepout $keepouts {
       if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax]
           && [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {

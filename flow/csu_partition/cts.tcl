@@ -128,6 +128,9 @@ foreach iterm $sram_pins {
 # of a leaf left a register 103 um from it (partition 12).
 split_stray_sinks 30 20
 detailed_placement
+if {[strengthen_far_gates 10 ICGx4_ASAP7_75t_R] > 0} {
+  detailed_placement
+}
 
 estimate_parasitics -placement
 puts "Tree as built, before repair"
