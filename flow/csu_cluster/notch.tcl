@@ -79,11 +79,14 @@ proc clear_notch_sides {} {
       continue
     }
     set box [$inst getBBox]
-    # The lanes hold repeaters only. Placement left column 3's spill merges
-    # (AO222) and two return-path registers in them, up to 70 um east of
+    # Logic in a lane whose output goes west stands at the face. Placement
+    # left column 3's spill merges (AO222) in the upper lane, 37 um east of
     # the face, so that partition 7's outputs ran round the face and back
     # and then 140 um west to their stage registers (signoff-08, -334.8 ps).
-    if {[$box xMax] > $::notch_x && !([is_repeater $inst] && ![serves_both_sides $inst])} {
+    # Logic that drives the partitions' pins, such as the return path's
+    # tag registers, stays: at the face, a tag register missed its fill_tag
+    # budget by 66 ps at global route (run cluster-24).
+    if {[$box xMax] > $::notch_x && ![is_repeater $inst] && [drives_west $inst]} {
       set in_lane 0
       foreach lane $::lanes {
         lassign $lane bottom top
@@ -119,6 +122,38 @@ proc clear_notch_sides {} {
     }
   }
   utl::info FLW 423 "$moved cells moved off the spine beside the notch to its face, $laned into the repeater lanes"
+}
+
+# A cell whose outputs have loads and all of them lie west of the notch's
+# face. A repeater east of the face is looked through to its own loads, up
+# to four stages, since repair buffers a merge's output in the lane.
+proc drives_west {inst {depth 0}} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} {
+        continue
+      }
+      if {[[$other getBBox] xMax] > $::notch_x} {
+        set load [$other getInst]
+        if {$depth >= 4 || ![is_repeater $load] || ![drives_west $load [expr {$depth + 1}]]} {
+          return 0
+        }
+      }
+      incr loads
+    }
+    foreach bterm [$net getBTerms] {
+      if {[[$bterm getBBox] xMax] > $::notch_x} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
 }
 
 # Buffers, inverters and delay cells, one input and one output
