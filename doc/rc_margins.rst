@@ -102,6 +102,36 @@ its ECO, and the cause of its larger error was not looked into. A block that
 routes much of its signal length on M7 should fit M7 on its first routed run
 before it relies on these figures.
 
+1.3 Top refit after signoff-08
+------------------------------
+
+From commit 2aea513 the top's capacitance on M3, M5, M6 and M7 is the mean
+of the extractions of runs signoff-07 and signoff-08, in fF/um, and the
+resistances stay as above. The figures before it read, against signoff-08:
+M3 +4.4% (partition-09 fit), M5 +4.1%, M6 −4.6% (cluster-14 fit) and M7
+−7.4% (the mean of signoff-06 and signoff-07, set at e557fa0).
+
++-------+-------------+-------------+----------+
+| Layer | Signoff-07  | Signoff-08  | Estimate |
++=======+=============+=============+==========+
+| M3    | 0.1746      | 0.1700      | 0.1723   |
++-------+-------------+-------------+----------+
+| M5    | 0.1915      | 0.1876      | 0.1896   |
++-------+-------------+-------------+----------+
+| M6    | 0.2180      | 0.2188      | 0.2184   |
++-------+-------------+-------------+----------+
+| M7    | 0.1116      | 0.1176      | 0.1146   |
++-------+-------------+-------------+----------+
+
+No routed top has been extracted with these figures yet: signoff-09
+stopped at the top's global route, so the fit is untested.
+
+The partition's clock wire capacitance, 0.1808 fF/um, read +5.4% against
+partition 16's extraction (0.1716) and +5.8% against signoff-09's
+(0.1709), once the stray clock buffers hung on the leaf's input net
+(commit 1fa922a). It is unchanged at f911205; a refit changes the tree
+that the builder makes (run partition-17).
+
 2 Stage margins
 ===============
 

@@ -38,8 +38,21 @@ Findings:
   came 10 to 20 ps later. The flow keeps 0.1808, so the own check's clock
   wire figure may miss again, as in partition 16.
 * A stronger gate (``ICGx4``) where the first buffer stands more than
-  10 um away brings slots 1 to 3 about 8 ps earlier and leaves slot 0 and
-  the register spread as they were. Commit 2aea513 takes it.
+  10 um away brought slots 1 to 3 about 8 ps earlier on this estimate and
+  left slot 0 and the register spread as they were. Commit 2aea513 took it.
 
-Not run: routing, extraction and ``signoff`` on these trees. The make
-signoff-09 builds the partition with the change.
+The make signoff-09 then built the partition with it, and the estimate did
+not hold once routed: the port skew read 76.0 ps at SS against 55.6, worst
+``u_spill_buffer/g_slot[3].stored_data[11]`` at 368.6 ps against a mean of
+292.6 ps, 284 port registers over. Its clock path, read from the routed
+partition with its SPEF, takes 86.5 ps from the ungated leaf's output
+through the ``ICGx4`` (its larger clock pin at the end of the leaf's 22 um
+wire), against 67.5 ps through the ``ICGx2`` in partition 16. The change
+was taken out.
+
+The next change holds the first buffer beside its gate: the buffer goes
+into the gate's row next to it, on whichever side is clear of taps and
+inside the row, and is made FIRM, so that each later legalization moves
+the cells around it. Runs partition-18 (clock wire C 0.1808 fF/um) and
+partition-19 (0.1713, the mean of partition 16's and signoff-09's
+extractions) build it from signoff-09's scan database on 4 threads.

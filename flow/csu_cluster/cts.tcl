@@ -75,8 +75,9 @@ clock_tree_synthesis \
 
 # Clusters along the spine still span up to 163 um, and the farthest
 # register of one such leaf read 122 ps of clock slew at TT once routed
-# (cluster 14), against the 60 ps limit.
-split_stray_sinks 30 20
+# (cluster 14), against the 60 ps limit. The strays' buffers stand beside
+# their leaf, since the top's strays lie up to 144 um out (signoff-09).
+split_stray_sinks 30 20 leaf
 
 # Leaf slew
 # Extraction read the leaf wires' clock slew at TT up to 1.30 times this

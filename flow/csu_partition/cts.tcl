@@ -128,7 +128,7 @@ foreach iterm $sram_pins {
 # of a leaf left a register 103 um from it (partition 12).
 split_stray_sinks 30 20
 detailed_placement
-if {[strengthen_far_gates 10 ICGx4_ASAP7_75t_R] > 0} {
+if {[hold_gated_roots 5] > 0} {
   detailed_placement
 }
 
