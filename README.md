@@ -97,8 +97,37 @@ first make with the changes since the release (`runs/signoff-08-clean-make.rst`)
 | Flat timing | met at SS and FF | SS setup -233.7 ps, FF hold -13.3 ps |
 | Top M7 capacitance before routing | within 5% | -7.4% after the refit (+31.7% in signoff-07) |
 
-Main at its last commit carries the stray-buffer change that no make of
-both levels has run.
+
+## After signoff-08: run signoff-09 and trials
+
+Run signoff-09 is `make signoff` from a clean clone, the last top file
+brought in before the top's stages read it, so it stands for a clean make
+at commit f911205 (`runs/signoff-09-clean-make.rst`). **Neither level is
+signed off by it, and the make stopped at the top's global route.**
+
+- Partition: SIGNOFF OPEN on port skew alone, 76.0 ps at SS against 55.6
+  ps (setup +23.0 ps, hold +7.2 ps). The stronger clock gates (`ICGx4`)
+  that the tree-stage estimate favoured made spill slot 3 later once
+  routed (86.5 ps through the gate against 67.5), and were taken out
+  (`runs/partition-17-gate-drive.rst`). Its layout check misses on the clock
+  wire's capacitance, +5.8%.
+- Top: the global route stage stopped on hold at FF (-41.2 ps). Nine stray
+  clock buffers hung at their registers' centroid on one upper tree net
+  made 21 leaves 123 ps late. Column 3's spill merges no longer stand in
+  the repeater lanes (`runs/cluster-24-lane-logic.rst`).
+
+Commit 1b7364b changes both causes: the partition holds each far gated
+tree's first buffer beside its gate, and the top puts stray buffers beside
+their leaf. Trial cluster-27 took the top's global route of signoff-09's
+scan database to -0.5 ps setup and +2.0 ps hold.
+
+| Figure | Specification | Signoff-09 (f911205) |
+|---|---|---|
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 items passed: port skew 76.0 ps at SS |
+| Partition setup at SS, hold at FF | met | +23.0 ps, +7.2 ps |
+| Partition clock wire C before routing | within 5% | +5.8% (missed) |
+| Partition stage margins | within 40 ps | placement 32.2, clock tree 27.0, global route 20.6 |
+| Top sign-off | SIGNOFF PASS | not reached: global route stopped on hold at FF, -41.2 ps |
 
 The open items stand in `signoff/pending`; the table of runs is
 `runs/index.rst`. The hand-off views are described in `doc/handoff.rst`,
