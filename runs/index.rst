@@ -70,9 +70,21 @@ unchecked.
    signoff-08    partition  signoff (fail)       +12.8     0      +5.7       0         0       5,300       ``signoff-08-clean-make.rst``
    signoff-08    top        signoff (fail)       -334.8    -10k   +5.7       0         416     4,760       ``signoff-08-clean-make.rst``
    partition-16  partition  signoff (fail)       +21.3     0      +6.0       0         0       n/a         ``partition-16-stray-depth.rst``
+   partition-17  partition  clock tree (trials)  n/a       n/a    n/a        n/a       n/a     n/a         ``partition-17-gate-drive.rst``
+   signoff-09    partition  signoff (open)       +23.0     0      +7.2       0         0       5,318       ``signoff-09-clean-make.rst``
+   signoff-09    top        global route (stop)  -11.6     -31.9  -41.2      0         n/a     n/a         ``signoff-09-clean-make.rst``
+   cluster-24    top        global route (stop)  -66.3     n/a    -15.8      0         n/a     n/a         ``cluster-24-lane-logic.rst``
+   cluster-25    top        global route (stop)  -887.5    -23k   -32.7      0         n/a     n/a         ``cluster-24-lane-logic.rst``
+   cluster-26    top        global route (stop)  -769.1    -22k   -32.6      0         n/a     n/a         ``cluster-24-lane-logic.rst``
+   cluster-27    top        global route         -0.5      -0.5   +2.0       0         n/a     n/a         ``cluster-24-lane-logic.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:
+
+* partition-17 compares clock-tree estimates only; its record gives them.
+  cluster-25 and cluster-26 give the figures of their global route before
+  repair, since they were stopped during it; cluster-24 and signoff-09
+  give them after the stage's last repair round, on which it stopped.
 
 * synth-01's WNS is from the synthesized partition with ideal clocks and no
   wires. partition-01 and -02 ran at 64 contexts, every later run at 32.
