@@ -8,10 +8,11 @@ source [setting TECH_SETUP build/tech/asap7.tcl]
 set build_dir [setting BUILD_DIR build/csu_cluster]
 set views [setting PARTITION_VIEWS build/csu_partition/views]
 
-# Detailed routing takes a thread count of its own, four unless
-# ROUTE_THREADS says otherwise, whatever make passes, so that a route
-# repeats exactly.
-set_thread_count [setting ROUTE_THREADS 4]
+# Detailed routing takes a thread count of its own, eleven (the Makefile's
+# stage count) unless ROUTE_THREADS says otherwise, whatever make passes,
+# so that a route repeats exactly. On four threads the top's route took
+# about 1 h 40 min in signoff-08.
+set_thread_count [setting ROUTE_THREADS 11]
 
 # ============================================================================
 # Design and constraints
