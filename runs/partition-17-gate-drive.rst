@@ -56,3 +56,13 @@ inside the row, and is made FIRM, so that each later legalization moves
 the cells around it. Runs partition-18 (clock wire C 0.1808 fF/um) and
 partition-19 (0.1713, the mean of partition 16's and signoff-09's
 extractions) build it from signoff-09's scan database on 4 threads.
+
+Neither run finished: both stopped in detailed route when the machine
+they ran on was replaced, and their databases were lost. Partition-18
+gave, on the tree's own estimate after the clock tree stage, spill slot
+arrivals of 302.7, 317.6, 326.5 and 329.4 ps (slots 0 to 3; 302.7, 338.8,
+339.0 and 342.7 ps in partition 16) with the registers' maximum at
+326.3 ps and their skew at 61.5 ps, and +6.7 ps setup, +10.0 ps hold after
+its global route repair. Partition-19 gave no figures. Commit 1b7364b
+took the held buffer with the clock wire C of 0.1808 fF/um; run
+signoff-10 builds it from a clean checkout.
