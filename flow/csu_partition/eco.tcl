@@ -36,6 +36,31 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
+# Violations that the router left
+# The route stage's router can end its passes on a violation that it cannot
+# mend under the tree's non-default rule: in signoff-10 it ended on one M4
+# spacing marker between clknet_0 of spill slot 0, doubled in width and
+# spacing, and the SRAM g_bank[1] beside it, and signoff's routing check
+# failed on it. Every net that the router's report names is routed again
+# here, without that rule, like the nets that the ECO touches.
+set route_report [setting ROUTE_DRC $build_dir/6_2_route.drc.rpt]
+if {![file exists $route_report]} {
+  utl::error FLW 337 "$route_report is missing"
+}
+set file [open $route_report]
+set text [read $file]
+close $file
+set route_violations [regexp -all {violation type:} $text]
+set violation_nets {}
+foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 338 "net $name of $route_report is not in the database"
+  }
+  dict set violation_nets $name $net
+}
+utl::info FLW 339 "$route_violations violations left by the router, on [dict size $violation_nets] nets"
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -67,7 +92,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $route_violations == 0} {
   utl::info FLW 330 [format "nothing to route again after %d Vt swaps: worst setup %.1f ps, worst hold %.1f ps" \
     $swaps $setup $hold]
 } else {
@@ -112,8 +137,9 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # An overlap left here would only show after routing.
   check_placement -verbose
 
-  # Wires of every net on a new, resized or moved cell are routed again.
-  set touched {}
+  # Wires of every net on a new, resized or moved cell are routed again,
+  # and those of the nets that the router left in violation.
+  set touched $violation_nets
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
