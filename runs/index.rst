@@ -77,6 +77,10 @@ unchecked.
    cluster-25    top        global route (stop)  -887.5    -23k   -32.7      0         n/a     n/a         ``cluster-24-lane-logic.rst``
    cluster-26    top        global route (stop)  -769.1    -22k   -32.6      0         n/a     n/a         ``cluster-24-lane-logic.rst``
    cluster-27    top        global route         -0.5      -0.5   +2.0       0         n/a     n/a         ``cluster-24-lane-logic.rst``
+   signoff-10    partition  signoff (fail)       +23.2     0      +7.5       0         1       5,319       ``signoff-10-clean-make.rst``
+   signoff-10    top        global route (stop)  -96.1     -124   +2.9       0         n/a     n/a         ``signoff-10-clean-make.rst``
+   partition-20  partition  global route (stop)  +12.4     0      +10.0      0         n/a     n/a         ``signoff-10-clean-make.rst``
+   partition-21  partition  signoff (partial)    +21.5     0      +7.5       0         0       n/a         ``signoff-10-clean-make.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:
@@ -84,7 +88,11 @@ Notes on the table:
 * partition-17 compares clock-tree estimates only; its record gives them.
   cluster-25 and cluster-26 give the figures of their global route before
   repair, since they were stopped during it; cluster-24 and signoff-09
-  give them after the stage's last repair round, on which it stopped.
+  give them after the stage's last repair round, on which it stopped;
+  signoff-10's top gives them at the end of its global route stage.
+  partition-21 is partition-20's neighbour in name only: it is signoff-10's
+  routed partition taken through the ECO stage of e717796, and its sign-off
+  ran the routing, slack, clocks and electrical items alone.
 
 * synth-01's WNS is from the synthesized partition with ideal clocks and no
   wires. partition-01 and -02 ran at 64 contexts, every later run at 32.

@@ -21,6 +21,11 @@ strictness). **The top is not signed off**: its verdict is SIGNOFF FAIL, on
 setup, slew, IR drop and one tap distance. Its own layout check and flat
 timing miss too. Every miss is listed in `signoff/pending` with its figure.
 
+Runs after the release, signoff-08 to signoff-10, are described below. None
+of them signs off either level: the last, signoff-10 at 63459ce, failed the
+partition on one routing marker, with its port skew open, and stopped at
+the top's global route.
+
 ![Partition as routed, run signoff-07](runs/partition-route.png)
 
 ![Top as routed, run signoff-07; the notch is the dark band at the east edge](runs/cluster-route.png)
@@ -97,6 +102,37 @@ first make with the changes since the release (`runs/signoff-08-clean-make.rst`)
 | Flat timing | met at SS and FF | SS setup -233.7 ps, FF hold -13.3 ps |
 | Top M7 capacitance before routing | within 5% | -7.4% after the refit (+31.7% in signoff-07) |
 
+
+## After signoff-09: run signoff-10 and trials
+
+Run signoff-10 is `make signoff` from a clean clone of commit 63459ce
+(`runs/signoff-10-clean-make.rst`). **Neither level is signed off by it,
+and the make stopped at the top's global route.**
+
+- Partition: SIGNOFF FAIL, 25 items passed. Holding each far gated tree's
+  first buffer beside its gate (1b7364b) took the port skew from 76.0 to
+  60.0 ps at SS (36 registers over 55.6 ps, on spill slot 2, whose gate hangs
+  at the end of a leaf's wire). Routing failed on the router's last marker,
+  one M4 spacing between a spill slot's clock net and an SRAM. Its layout
+  check misses on the clock wire's capacitance (+6.0%) and the placement
+  margin (42.8 ps against 40).
+- Top: the global route stage stopped on setup at SS, -96.1 ps into
+  `u_partition_3/fill_tag[4]`, from a return-path tag register whose net
+  climbs to the die's top edge and back; trial cluster-27 had reached
+  -0.5 ps on signoff-09's partition views.
+
+Commit e717796 has the partition's ECO stage route again every net that
+the router left in violation. Trial partition-21 ran it on signoff-10's
+routed partition: routing passes, setup +21.5 ps, hold +7.5 ps; the port
+skew stays open. No make has run it from a clean checkout.
+
+| Figure | Specification | Signoff-10 (63459ce) |
+|---|---|---|
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 items passed: routing (1 marker), port skew 60.0 ps at SS (open) |
+| Partition setup at SS, hold at FF | met | +23.2 ps, +7.5 ps |
+| Partition clock wire C before routing | within 5% | +6.0% (missed) |
+| Partition stage margins | within 40 ps | placement 42.8 (missed), clock tree 31.3, global route 19.6 |
+| Top sign-off | SIGNOFF PASS | not reached: global route stopped on setup at SS, -96.1 ps |
 
 ## After signoff-08: run signoff-09 and trials
 
