@@ -81,6 +81,7 @@ unchecked.
    signoff-10    top        global route (stop)  -96.1     -124   +2.9       0         n/a     n/a         ``signoff-10-clean-make.rst``
    partition-20  partition  global route (stop)  +12.4     0      +10.0      0         n/a     n/a         ``signoff-10-clean-make.rst``
    partition-21  partition  signoff (partial)    +21.5     0      +7.5       0         0       n/a         ``signoff-10-clean-make.rst``
+   partition-22  partition  clock tree (stop)    n/a       n/a    n/a        n/a       n/a     n/a         ``signoff-10-clean-make.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:

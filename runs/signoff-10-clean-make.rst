@@ -154,3 +154,16 @@ on the result::
 
 The other items of the partition were not run on it. The change is in the
 flow from that commit on; no make has yet run it from a clean checkout.
+
+partition-22 tried the next change for slot 2 on this run's scan database
+(11 threads): ``split_stray_sinks`` taking a clock gate as a stray from
+15 um from its leaf buffer, against 30 um for a register. It split 60
+groups at the clock tree stage, among them the restore output's and two
+staging slots' gates, but not spill slots 1 to 3, whose gates lay within
+15 um of their leaf buffer when the split runs (21.5 to 23.1 um from it in
+the stage's final database, after legalization). Its tree estimate after
+repair, registers 263.0 to 325.1 ps and skew 62.1 ps at SS, equals this
+run's. It was stopped in global route, and the change was not committed:
+the split has to judge the gates where the tree's legalization leaves
+them, or hang each slot gate on a buffer of its own regardless of
+distance.
