@@ -47,8 +47,7 @@ set_load 10 [all_outputs]
 #   west edge to far pin               502  um
 # Paths behind top registers keep their functional budgets, because those
 # depend on the top's registers and wires, not on the period.
-# Minimum delays take the top's own part as zero, less the skew, except
-# behind a top register, whose clock to output at FF (28 ps) covers the skew.
+# Minimum delays take the top's own part as zero, less the skew.
 set core [at_mean_arrival core_clk]
 
 # Engine save and restore: 4000 + 45 + 25
@@ -62,12 +61,12 @@ set_output_delay {*}$core -min -25 $engine_outputs
 # Hints, configuration and reset from registers shared by all partitions: 90 + 180 + 25
 set shared_inputs [get_ports {hint_valid* hint_tag* config_overflow_limit* core_rst_n}]
 set_input_delay {*}$core -max 300 $shared_inputs
-set_input_delay {*}$core -min 0   $shared_inputs
+set_input_delay {*}$core -min -25 $shared_inputs
 
 # Grant and fill from the column register: 90 + 40 (gate) + 70 + 25
 set column_inputs [get_ports {spill_grant fill_*}]
 set_input_delay {*}$core -max 230 $column_inputs
-set_input_delay {*}$core -min 0   $column_inputs
+set_input_delay {*}$core -min -25 $column_inputs
 
 # Spill channel into the column merge: 70 + 80 (valid fan-out) + 40 + 15 + 25
 set spill_outputs [get_ports {spill_request spill_request_write spill_valid spill_write spill_beat* spill_last spill_tag* spill_priority* spill_data*}]

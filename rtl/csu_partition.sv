@@ -165,6 +165,25 @@ module csu_partition
   assign park            = move_valid & (move_beat == 2'd3) & ~current_record;
 
   // --------------------------------------------------------------------------
+  // Record credit of a fetched context
+  // --------------------------------------------------------------------------
+  // A fetched context frees its record but no entry. The engine may hold its
+  // restore until a save has been taken for it, so the first save after a
+  // fetch has delivered its four beats may take a record even when the
+  // records in use are not below the limit, which can have been written
+  // lower. The next allocation spends or drops the credit, so the records in
+  // use never rise above their count before that fetch, and one is free.
+  logic fetch_credit;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      fetch_credit <= 1'b0;
+    end else begin
+      fetch_credit <= (record_release & ~fill_error) | (fetch_credit & ~allocate);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Save path
   // --------------------------------------------------------------------------
   csu_partition_save_input u_save_input (
@@ -180,6 +199,7 @@ module csu_partition
     .entry_free_any       (entry_free_any),
     .record_count         (record_count),
     .record_limit         (record_limit),
+    .record_credit        (fetch_credit),
     .move_valid           (move_valid),
     .move_beat            (move_beat),
     .move_data            (move_data),
@@ -385,6 +405,16 @@ module csu_partition
   // --------------------------------------------------------------------------
   // Spill channel
   // --------------------------------------------------------------------------
+  logic restore_stalled;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      restore_stalled <= 1'b0;
+    end else begin
+      restore_stalled <= engine_restore_valid & ~engine_restore_ready;
+    end
+  end
+
   csu_partition_spill_channel u_spill_channel (
     .clock               (core_clk),
     .reset               (reset),
@@ -393,6 +423,7 @@ module csu_partition
     .fetch_request       (fetch_request),
     .write_ready         ((&spill_slot_valid) & half_record[1]),
     .staging_idle        (~|staging_valid & ~refill_busy & ~fetch_outstanding),
+    .restore_stalled     (restore_stalled),
     .channel_record      (channel_record),
     .record_tag          (channel_tag),
     .record_priority     (channel_priority),

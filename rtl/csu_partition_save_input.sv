@@ -16,6 +16,7 @@ module csu_partition_save_input
   input  logic                            entry_free_any,
   input  logic [RECORD_INDEX_WIDTH:0]     record_count,
   input  logic [RECORD_INDEX_WIDTH:0]     record_limit,
+  input  logic                            record_credit,
   output logic                            move_valid,
   output logic [1:0]                      move_beat,
   output logic [BEAT_WIDTH-1:0]           move_data,
@@ -73,8 +74,8 @@ module csu_partition_save_input
   // Ready is a register, so it is worked out from next-cycle state. The next
   // beat is taken only if its spill slot is already free, which holds beat b
   // of a save back until beat b of the last one has left. Beat 0 also needs
-  // a free entry or a record below the limit, and no other allocation can
-  // take it before the beat moves.
+  // a free entry, a record below the limit or the record credit of a fetched
+  // context, and no other allocation can take it before the beat moves.
   logic [1:0] port_beat_next;
   logic       slot_room;
   logic       space;
@@ -82,7 +83,8 @@ module csu_partition_save_input
 
   assign port_beat_next = port_beat + {1'b0, accept};
   assign slot_room      = ~slot_valid_next[port_beat_next];
-  assign space          = (port_beat_next != 2'd0) | entry_free_any | (record_count < record_limit);
+  assign space          = (port_beat_next != 2'd0) | entry_free_any | (record_count < record_limit)
+                        | record_credit;
   assign ready_next     = slot_room & space;
 
   always_ff @(posedge clock) begin

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// csu_partition_spill_channel.sv : write-arounds and fetches in issue order
+// csu_partition_spill_channel.sv : write-arounds and fetches to the spill arbiter
 // ----------------------------------------------------------------------------
 module csu_partition_spill_channel
   import csu_pkg::*;
@@ -11,6 +11,7 @@ module csu_partition_spill_channel
   input  logic [RECORDS-1:0]                  fetch_request,
   input  logic                                write_ready,
   input  logic                                staging_idle,
+  input  logic                                restore_stalled,
   output logic [RECORD_INDEX_WIDTH-1:0]       channel_record,
   input  logic [TAG_WIDTH-1:0]                record_tag,
   input  logic [PRIORITY_WIDTH-1:0]           record_priority,
@@ -77,13 +78,20 @@ module csu_partition_spill_channel
   // --------------------------------------------------------------------------
   // Head of the channel
   // --------------------------------------------------------------------------
+  // Requests leave in issue order, except that the pending write-around
+  // passes an older fetch that waits for the staging buffer while the engine
+  // leaves a restore beat untaken. The engine may hold that restore until its
+  // next save is taken, and that save needs the spill slots that the
+  // write-around holds.
+  logic fetch_first;
   logic head_write;
   logic head_fetch;
   logic head_ready;
 
-  assign head_write = write_pending & ~|(oldest & ahead_of_write);
-  assign head_fetch = |oldest & ~head_write;
-  assign head_ready = head_write ? write_ready : (head_fetch & staging_idle);
+  assign fetch_first = |(oldest & ahead_of_write);
+  assign head_write  = write_pending & (~fetch_first | (~staging_idle & restore_stalled));
+  assign head_fetch  = |oldest & ~head_write;
+  assign head_ready  = head_write ? write_ready : (head_fetch & staging_idle);
 
   // --------------------------------------------------------------------------
   // Request, grant and burst
@@ -225,9 +233,11 @@ module csu_partition_spill_channel
   // --------------------------------------------------------------------------
   // Staging buffer hold, fetch start and status
   // --------------------------------------------------------------------------
-  // A fetch at the head stops new refills so that the staging buffer empties
-  // for it, and keeps it until the burst has left.
-  assign fetch_hold  = head_fetch | ((channel_state != CHANNEL_IDLE) & ~spill_request_write);
+  // A fetch next in issue order stops new refills so that the staging buffer
+  // empties for it, also while the write-around passes it, and keeps them
+  // stopped until its burst has left.
+  assign fetch_hold  = (|oldest & (fetch_first | ~write_pending))
+                     | ((channel_state != CHANNEL_IDLE) & ~spill_request_write);
   assign fetch_start = spill_valid & ~spill_write;
 
   always_ff @(posedge clock) begin

@@ -19,7 +19,7 @@ against   = "mean"
 [[timing.port]]
 name      = ["hint_*", "config_*", "core_rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 0.300]
+input_ns  = [-0.025, 0.300]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0
 against   = "mean"
@@ -27,7 +27,7 @@ against   = "mean"
 [[timing.port]]
 name      = ["spill_grant", "fill_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.230]
+input_ns  = [-0.025, 0.230]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0
 against   = "mean"
@@ -72,7 +72,7 @@ against   = "mean"
 [[timing.port]]
 name      = ["hint_*", "config_*", "core_rst_n"]
 modes     = ["shift"]
-input_ns  = [0.0, 0.300]
+input_ns  = [-0.025, 0.300]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0
 against   = "mean"
@@ -80,7 +80,7 @@ against   = "mean"
 [[timing.port]]
 name      = ["spill_grant", "fill_*"]
 modes     = ["shift"]
-input_ns  = [0.0, 0.230]
+input_ns  = [-0.025, 0.230]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0
 against   = "mean"
