@@ -167,19 +167,33 @@ module csu_partition
   // --------------------------------------------------------------------------
   // Record credit of a fetched context
   // --------------------------------------------------------------------------
-  // A fetched context frees its record but no entry. The engine may hold its
-  // restore until a save has been taken for it, so the first save after a
-  // fetch has delivered its four beats may take a record even when the
-  // records in use are not below the limit, which can have been written
-  // lower. The next allocation spends or drops the credit, so the records in
-  // use never rise above their count before that fetch, and one is free.
+  // A fetched context frees its record but no entry, and the engine may hold
+  // it until a save has been taken for it. With OVERFLOW_LIMIT written below
+  // the records in use, that save would have no place. The credit lets it
+  // take a record from the fetch's beat 3 until the next allocation or until
+  // the fetched context's first beat is taken, so a record above the limit
+  // is taken only while a fetched context waits at the restore port, and one
+  // is always free then.
   logic fetch_credit;
+  logic restore_first;
+  logic restore_taken;
+
+  assign restore_taken = engine_restore_valid & engine_restore_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      restore_first <= 1'b1;
+    end else if (restore_taken) begin
+      restore_first <= engine_restore_last;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
       fetch_credit <= 1'b0;
     end else begin
-      fetch_credit <= (record_release & ~fill_error) | (fetch_credit & ~allocate);
+      fetch_credit <= (record_release & ~fill_error)
+                    | (fetch_credit & ~allocate & ~(restore_taken & restore_first));
     end
   end
 
