@@ -266,7 +266,7 @@ signoff-early-cluster: $(CLUSTER)/1_synth.v
 # The continuous-integration set; .ci/run gives it -j 3. Coverage runs from
 # RTL freeze on.
 test: check-reference signoff-function-partition signoff-function-cluster check-floorplan signoff-early \
-      coverage check-reset check-layout-bad
+      coverage check-reset check-layout-bad bench-64
 
 # Own checks that make signoff runs after each level's signoff run
 OWN_CHECKS_PARTITION := check-scan check-scan-paths-partition check-reset check-reset-netlist check-layout-partition

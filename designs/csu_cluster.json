@@ -70,7 +70,9 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
-      "+test=reviews"
+      "+test=reviews",
+      "+test=write_around_past_fetch",
+      "+test=limit_below_records"
     ]
   },
   "spec": "doc/specification.rst",

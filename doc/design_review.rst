@@ -15,7 +15,14 @@ Findings R1 to R14 come from the plan review, M1 to M7 from the protocol
 models of section 2, and L1 and L2 from the top's layout runs, with the
 changes they led to reviewed in the same way. S1 to S3 come from a second review of the
 plan, and each had already been fixed in the specification. B1 comes from
-a testbench case written for a surviving mutant.
+a testbench case written for a surviving mutant. H1 and H2 come from
+testbench cases of an engine that holds each restore for its own save, and H3
+to H5 from the review of their fix. That review also ran a random partition
+bench outside the repository (held restores, limits 0 to 16, fill errors,
+grant stalls and core resets, 1,500 runs of 200,000 cycles) and found no hang
+or data error at fb56778, where a243400 hung in 30 of 30 runs. It found the
+fetch bound, the swap rate and the latency unchanged, since with restore
+ready at 1 the spill channel chooses as at a243400.
 
 The bench runs named below are runs of the top-level testbench: workload,
 latency, contention, overflow, backpressure, core_reset, apb_reset, registers
@@ -451,6 +458,55 @@ The table gives each finding with its fix and the test or run that covers it.
 | L7   | The acceptance at global route reads   | minor    | None in this change. The ECO reads the | Open. Cluster-21 was routed and  |
 |      | the estimate, where signoff-06's slew  |          | router's extraction.                   | its ECO ended clean, but no      |
 |      | misses showed only on extracted wires. |          |                                        | signoff ran on it.               |
++------+----------------------------------------+----------+----------------------------------------+----------------------------------+
+| H1   | An engine with all resident threads in | serious  | The pending write-around passes an     | Run rtl-02: task                 |
+|      | use holds restore R0 until save P is   |          | older fetch that waits for the staging | write_around_past_fetch hangs at |
+|      | taken. P gets a record, and its        |          | buffer while the engine leaves a       | a243400 and passes from fb56778, |
+|      | write-around is placed behind fetch    |          | restore beat untaken                   | at 32 contexts (signoff bench)   |
+|      | R1, which waits for the staging        |          | (restore_stalled). Refills stay held   | and 64 (make bench-64).          |
+|      | buffer, where refill A waits behind    |          | for the fetch, and with restore ready  |                                  |
+|      | R0. The engine then takes R0, holds A  |          | at 1 the order is strict (interface,   |                                  |
+|      | until save S is taken, and S's beat 0  |          | section 7.1).                          |                                  |
+|      | needs spill slot 0, which P holds      |          |                                        |                                  |
+|      | until its write-around is sent.        |          |                                        |                                  |
+|      | Nothing moves again.                   |          |                                        |                                  |
++------+----------------------------------------+----------+----------------------------------------+----------------------------------+
+| H2   | OVERFLOW_LIMIT is written below the    | serious  | A record credit from the fetch's beat  | Run rtl-02: task                 |
+|      | records in use with every entry        |          | 3 lets one save take a record above    | limit_below_records, with limits |
+|      | parked. A fetched context frees its    |          | the limit while the fetched context    | 1 and 0, hangs at a243400 and    |
+|      | record but no entry, so the save that  |          | waits at the restore port (interface,  | passes from fb56778, at 32 and   |
+|      | the engine needs before taking it has  |          | section 4).                            | 64 contexts.                     |
+|      | no place, and refill A cannot read     |          |                                        |                                  |
+|      | rows 2 and 3 to free its entry while   |          |                                        |                                  |
+|      | the fetched context's beats 2 and 3    |          |                                        |                                  |
+|      | wait in the staging buffer.            |          |                                        |                                  |
++------+----------------------------------------+----------+----------------------------------------+----------------------------------+
+| H3   | Review of H1 and H2. With the credit   | minor    | The credit also ends when the fetched  | Run rtl-02: task                 |
+|      | held until the next save, a save       |          | context's first beat is taken          | credit_ends_at_restore of the    |
+|      | offered long after the fetched context |          | (7b9a2d7).                             | limit_below_records run fails at |
+|      | had been taken was still written       |          |                                        | fb56778 (save S written around   |
+|      | around above a lowered limit, so a     |          |                                        | 368 cycles after R0 was taken)   |
+|      | limit of 0 never stopped               |          |                                        | and passes at 7b9a2d7.           |
+|      | write-arounds.                         |          |                                        |                                  |
++------+----------------------------------------+----------+----------------------------------------+----------------------------------+
+| H4   | Review of H1 and H2. The first         | minor    | The documents state the bound that     | Run rtl-02.                      |
+|      | statement of the credit said that the  |          | holds: a record above the limit is     |                                  |
+|      | records in use never rise above their  |          | taken only while a fetched context     |                                  |
+|      | count before the fetch. A save         |          | waits at the restore port, at most one |                                  |
+|      | allocated in the cycle of a second     |          | for each fetched context.              |                                  |
+|      | fetch's beat 3 keeps the credit, so    |          |                                        |                                  |
+|      | the count can pass its value before    |          |                                        |                                  |
+|      | that second fetch.                     |          |                                        |                                  |
++------+----------------------------------------+----------+----------------------------------------+----------------------------------+
+| H5   | Review of H1 and H2. The engine model  | minor    | None in the RTL, since the engine is   | Open. A scratch random bench     |
+|      | of task refill_waits_for_save (S1)     |          | outside the interface. The task keeps  | hung in 18 of 50 runs with that  |
+|      | holds restore ready while any save is  |          | its model, and the new tasks use the   | engine.                          |
+|      | pending, which can make a restore wait |          | engine of interface section 4.         |                                  |
+|      | for a second save. The interface now   |          |                                        |                                  |
+|      | excludes that engine, and with a full  |          |                                        |                                  |
+|      | store and the records at the limit     |          |                                        |                                  |
+|      | such an engine can still hang the      |          |                                        |                                  |
+|      | unit.                                  |          |                                        |                                  |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------------+
 
 2 Protocol model findings

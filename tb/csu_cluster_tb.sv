@@ -107,6 +107,7 @@ module csu_cluster_tb;
     logic [23:0] tag;
     bit          write;
     int          beat;
+    int          taken_edge;
   } request_note_t;
 
   typedef struct {
@@ -386,6 +387,8 @@ module csu_cluster_tb;
   int            ready_percent      [ENGINE_COUNT];
   bit            hold_restore       [ENGINE_COUNT];
   bit            restore_after_save [ENGINE_COUNT];
+  bit            restore_per_save   [ENGINE_COUNT];
+  int            save_credits       [ENGINE_COUNT];
   bit            lead_check;
   int            worst_lead;
 
@@ -692,6 +695,7 @@ module csu_cluster_tb;
     save_beat[engine]++;
     if (save_beat[engine] == 4) begin
       save_active[engine] = 1'b0;
+      save_credits[engine]++;
       if (job.generated && !generator_pool_at_beat0[engine]) begin
         pool_add(engine, job.tag, cycle + generator_hint_age[engine]);
       end
@@ -750,6 +754,12 @@ module csu_cluster_tb;
       end else if (board[key].beats_saved < 4) begin
         fail($sformatf("engine %0d restored tag %h before its save finished", engine, restore_tag[engine]));
       end
+      if (restore_per_save[engine]) begin
+        if (save_credits[engine] == 0) begin
+          fail($sformatf("bench: engine %0d took restore tag %h with no save in hand", engine, restore_tag[engine]));
+        end
+        save_credits[engine]--;
+      end
       restore_current[engine]    = restore_tag[engine];
       restore_first_edge[engine] = cycle;
     end else if (restore_tag[engine] != restore_current[engine]) begin
@@ -806,11 +816,15 @@ module csu_cluster_tb;
 
   // An engine with all its threads resident may take a restore only once
   // its own pending save has gone in, which restore_after_save models.
+  // restore_per_save holds the first beat of each restore until a save has
+  // been taken for it, one save for each restore, and never longer.
   function automatic void plan_restore_ready(int engine);
     bit save_pending;
+    bit unpaid;
     save_pending = save_active[engine] || save_jobs[engine].size() > 0;
+    unpaid       = restore_per_save[engine] && restore_beat[engine] == 0 && save_credits[engine] == 0;
     restore_ready_next[engine] = !hold_restore[engine]
-                                 && !(restore_after_save[engine] && save_pending)
+                                 && !(restore_after_save[engine] && save_pending) && !unpaid
                                  && ($urandom_range(99, 0) < ready_percent[engine]);
   endfunction
 
@@ -1022,10 +1036,11 @@ module csu_cluster_tb;
 
   function automatic void accept_request();
     request_note_t request;
-    request.engine = int'(cluster_request_engine);
-    request.tag    = cluster_request_tag;
-    request.write  = cluster_request_write;
-    request.beat   = int'(cluster_request_beat);
+    request.engine     = int'(cluster_request_engine);
+    request.tag        = cluster_request_tag;
+    request.write      = cluster_request_write;
+    request.beat       = int'(cluster_request_beat);
+    request.taken_edge = cycle;
     request_log.push_back(request);
     check_burst_order();
     if (cluster_request_write) begin
@@ -1208,6 +1223,7 @@ module csu_cluster_tb;
       save_beat[engine]        = 0;
       save_wait[engine]        = 0;
       saves_taken[engine]      = 0;
+      save_credits[engine]     = 0;
       pending_restores[engine] = 0;
       restore_beat[engine]     = 0;
       responses[engine].delete();
@@ -2848,18 +2864,22 @@ module csu_cluster_tb;
     hint_all_engines(8000, "every store emptied");
   endtask
 
-  // A fetch matched before a write-around's beat 0 leaves ahead of it even
-  // when the write-around is ready first. A held restore keeps beats in the
-  // staging buffer, so the fetch at the head cannot ask for its grant. Every
-  // record in every partition takes the fetch's place once: with records 0
-  // to 14 in use, round k fetches record k and the new write-around takes
-  // the lowest free record.
+  // A fetch matched before a write-around's beat 0 is ahead of it, but a
+  // held restore keeps beats in the staging buffer, so the fetch cannot ask
+  // for its grant. The write-around passes it while the restore is held, and
+  // the fetch leaves once the held restore has been taken. Every record in
+  // every partition takes the fetch's place once: with records 0 to 14 in
+  // use, round k fetches record k and the new write-around takes the lowest
+  // free record.
   task automatic fetch_ahead_on_every_record();
     logic [23:0] record_tag  [ENGINE_COUNT][RECORD_DEPTH];
     bit [15:0]   in_use      [ENGINE_COUNT];
+    logic [23:0] held        [ENGINE_COUNT];
     logic [23:0] newcomer    [ENGINE_COUNT];
     int          fetch_place;
     int          write_place;
+    int          fetch_edge;
+    int          held_edge;
     int          free_record;
     /* verilator unroll_disable */
     for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
@@ -2881,10 +2901,12 @@ module csu_cluster_tb;
     for (int round = 0; round < RECORD_DEPTH; round++) begin
       // Refilled beats held in the staging buffer, the freed entry refilled
       @(negedge core_clk);
+      clear_restore_logs();
       /* verilator unroll_disable */
       for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
         hold_restore[engine] = 1'b1;
-        hint(engine, stored_tags[engine].pop_front(), -1, -1);
+        held[engine] = stored_tags[engine].pop_front();
+        hint(engine, held[engine], -1, -1);
       end
       wait_cycles(24);
       /* verilator unroll_disable */
@@ -2893,7 +2915,7 @@ module csu_cluster_tb;
       end
       wait_cycles(16);
 
-      // Fetch of record k, then a write-around behind it
+      // Fetch of record k, then a write-around that passes it
       request_log.delete();
       /* verilator unroll_disable */
       for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
@@ -2905,34 +2927,52 @@ module csu_cluster_tb;
         newcomer[engine] = fresh_tag(engine);
         save_context(engine, newcomer[engine], 3'($urandom));
       end
-      wait_cycles(40);
-      if (request_log.size() > 0) begin
-        fail($sformatf("engine %0d sent a request while a fetch at the head of its channel waited for the staging buffer",
-                       request_log[0].engine));
+      /* verilator unroll_disable */
+      for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
+        wait_written(engine, newcomer[engine], 400, "write-around past a fetch behind a held restore");
+      end
+      wait_cycles(20);
+      foreach (request_log[index]) begin
+        if (!request_log[index].write) begin
+          fail($sformatf("engine %0d sent a fetch while a held restore kept beats in its staging buffer",
+                         request_log[index].engine));
+        end
       end
 
       /* verilator unroll_disable */
       for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
         hold_restore[engine] = 1'b0;
       end
-      wait_quiet(2000, "fetch ahead of a write-around");
+      wait_quiet(2000, "fetch after a held restore");
       /* verilator unroll_disable */
       for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
         fetch_place = -1;
         write_place = -1;
+        fetch_edge  = -1;
         foreach (request_log[index]) begin
           if (request_log[index].engine == engine) begin
             if (!request_log[index].write && request_log[index].tag == record_tag[engine][round]) begin
               fetch_place = index;
+              fetch_edge  = request_log[index].taken_edge;
             end else if (request_log[index].write && request_log[index].tag == newcomer[engine]
                          && request_log[index].beat == 0) begin
               write_place = index;
             end
           end
         end
-        if (fetch_place < 0 || write_place < 0 || write_place < fetch_place) begin
-          fail($sformatf("engine %0d record %0d: fetch at place %0d and the later write-around at place %0d",
+        held_edge = -1;
+        foreach (restore_log[engine][index]) begin
+          if (restore_log[engine][index].tag == held[engine]) begin
+            held_edge = restore_log[engine][index].first_edge;
+          end
+        end
+        if (fetch_place < 0 || write_place < 0 || write_place > fetch_place) begin
+          fail($sformatf("engine %0d record %0d: fetch at place %0d and the write-around that passes it at place %0d",
                          engine, round, fetch_place, write_place));
+        end
+        if (fetch_place >= 0 && (held_edge < 0 || fetch_edge <= held_edge)) begin
+          fail($sformatf("engine %0d record %0d: fetch sent at cycle %0d, the held restore taken from cycle %0d",
+                         engine, round, fetch_edge, held_edge));
         end
         free_record = 0;
         while (in_use[engine][free_record]) begin
@@ -4476,6 +4516,658 @@ module csu_cluster_tb;
   endtask
 
   // ==========================================================================
+  // Runs: write_around_past_fetch and limit_below_records
+  // ==========================================================================
+  // In these runs engine 1 holds the first beat of each restore until a save
+  // of its own has been taken for it, so a restore waits for the save port.
+  // Cycles are counted from the edge that samples the first hint. The bench
+  // checks the order of events and a bound on each, not their exact cycles.
+  localparam int HELD_ENGINE = 1;
+
+  function automatic int request_place(int engine, logic [23:0] tag, bit write);
+    foreach (request_log[index]) begin
+      if (request_log[index].engine == engine && request_log[index].tag == tag
+          && request_log[index].write == write && request_log[index].beat == 0) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int request_edge(int engine, logic [23:0] tag, bit write);
+    int place;
+    place = request_place(engine, tag, write);
+    return place < 0 ? -1 : request_log[place].taken_edge;
+  endfunction
+
+  function automatic int restore_edge(int engine, logic [23:0] tag, bit last);
+    foreach (restore_log[engine][index]) begin
+      if (restore_log[engine][index].tag == tag) begin
+        return last ? restore_log[engine][index].last_edge : restore_log[engine][index].first_edge;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int save_edge(int engine, logic [23:0] tag, bit last);
+    bit [31:0] key;
+    key = key_of(engine, tag);
+    if (!board.exists(key)) begin
+      return -1;
+    end
+    if (!last) begin
+      return board[key].first_save_edge;
+    end
+    return board[key].beats_saved == 4 ? board[key].last_save_edge : -1;
+  endfunction
+
+  // Beat 0 of the context stood at the port at the last edge and was not
+  // taken.
+  function automatic bit first_beat_held(int engine, logic [23:0] tag);
+    return restore_waiting[engine] && restore_tag_seen[engine] == tag && restore_beat[engine] == 0;
+  endfunction
+
+  function automatic string edge_text(int edge_number, int base);
+    return edge_number < 0 ? "never" : $sformatf("+%0d", edge_number - base);
+  endfunction
+
+  // An event that never came is added to the list of missing ones.
+  function automatic void check_bound(string where, string what, int edge_number, int base, int bound,
+                                      inout string missing);
+    if (edge_number < 0) begin
+      missing = {missing, missing == "" ? "" : ", ", what};
+    end else if (edge_number - base > bound) begin
+      fail($sformatf("%s: %s at +%0d, bound %0d", where, what, edge_number - base, bound));
+    end
+  endfunction
+
+  // A hung case is reported with the partition's own counts and cleared by
+  // a core reset, so that the next case starts from an empty cluster.
+  task automatic report_hang(int engine, string where, string missing, int base);
+    logic [31:0] parked;
+    logic [31:0] records;
+    logic        slverr;
+    int          first_cycle;
+    apb_read(engine < 4 ? REGISTER_PARKED_LOW : REGISTER_PARKED_HIGH, parked, slverr);
+    apb_read(engine < 4 ? REGISTER_RECORDS_LOW : REGISTER_RECORDS_HIGH, records, slverr);
+    fail($sformatf("%s: hangs with no %s in %0d cycles, PARKED reads %0d and RECORDS %0d", where, missing,
+                   cycle - base, parked[8 * (engine % 4) +: 8], records[8 * (engine % 4) +: 8]));
+    restore_per_save[engine] = 1'b0;
+    pulse_core_reset(10, first_cycle);
+    wait_save_ports_ready(50, where);
+    wait_core_active(1'b1, where);
+    set_limit(16, where);
+  endtask
+
+  // Every entry is parked and records R0 and R1 have been sent. R0 is
+  // fetched and held at the port. A's refill is in progress when R1's hint
+  // is compared, so R1's fetch waits for the staging buffer at the head of
+  // the spill channel. Save P finds no entry free, because A's row 3 waits
+  // behind R0's beats, and its write-around is placed behind R1's fetch. P
+  // pays for R0, and A is then held until save S is taken. S's beat 0 needs
+  // spill slot 0, which P's write-around holds until it leaves, so the
+  // write-around must pass the fetch. Save T pays for R1.
+  //
+  // Each bound is the cycle given below plus one swap period. A's beat 0 is
+  // held from 37, so the write-around asks at 39 and, like a fetch, reaches
+  // cluster_request 9 cycles later, at 48. S's beats follow P's out of the
+  // spill slots, from 46 to 49, and A's last beat is taken 4 cycles later,
+  // at 53. T's beats follow S's, the last at 54. R1's fetch asks once A has
+  // left the staging buffer and reaches cluster_request at 63, and R1's last
+  // beat is taken 12 cycles after it, at 75, as for a fetch with ready held
+  // at 1.
+  task automatic write_around_past_fetch();
+    logic [23:0] tag_r0;
+    logic [23:0] tag_r1;
+    logic [23:0] tag_a;
+    logic [23:0] tag_p;
+    logic [23:0] tag_s;
+    logic [23:0] tag_t;
+    int          engine;
+    int          base;
+    int          r0_held;
+    int          a_held;
+    int          p_taken;
+    int          s_first;
+    int          s_taken;
+    int          t_taken;
+    int          r0_fetch;
+    int          p_sent;
+    int          r1_fetch;
+    int          a_first;
+    int          a_last;
+    int          r1_last;
+    string       where;
+    string       missing;
+    engine = HELD_ENGINE;
+    where  = $sformatf("write-around past a fetch, engine %0d", engine);
+
+    // Every entry parked, R0 and R1 sent
+    @(negedge core_clk);
+    request_ready_percent = 100;
+    response_delay        = 0;
+    response_delay_spread = 0;
+    response_gap_percent  = 0;
+    ready_percent[engine] = 100;
+    stored_tags[engine].delete();
+    around_tags[engine].delete();
+    fill_store(engine, STORE_DEPTH);
+    wait_quiet(3000, {where, " setup"});
+    write_around(engine, 2);
+    wait_quiet(1000, {where, " setup"});
+    tag_r0 = around_tags[engine][0];
+    tag_r1 = around_tags[engine][1];
+    tag_a  = stored_tags[engine][0];
+
+    // Hints and saves at fixed cycles
+    @(negedge core_clk);
+    request_log.delete();
+    clear_restore_logs();
+    restore_per_save[engine] = 1'b1;
+    save_credits[engine]     = 0;
+    base  = cycle + 4;
+    tag_p = fresh_tag(engine);
+    tag_s = fresh_tag(engine);
+    tag_t = fresh_tag(engine);
+    hint(engine, tag_r0, 0, base);
+    hint(engine, tag_a, 1, base + 20);
+    hint(engine, tag_r1, 2, base + 24);
+    save_context_with_gaps(engine, tag_p, 3'd3, base + 29, 0, 0, 0, 0);
+    save_context(engine, tag_s, 3'd5);
+    save_context(engine, tag_t, 3'd1);
+
+    r0_held = -1;
+    a_held  = -1;
+    p_taken = -1;
+    s_first = -1;
+    s_taken = -1;
+    t_taken = -1;
+    while (cycle < base + 3000 && (restore_edge(engine, tag_r1, 1'b1) < 0 || restore_edge(engine, tag_a, 1'b1) < 0
+                                   || t_taken < 0 || request_place(engine, tag_p, 1'b1) < 0)) begin
+      @(negedge core_clk);
+      if (r0_held < 0 && first_beat_held(engine, tag_r0)) begin
+        r0_held = cycle;
+      end
+      if (a_held < 0 && first_beat_held(engine, tag_a)) begin
+        a_held = cycle;
+      end
+      if (p_taken < 0) begin
+        p_taken = save_edge(engine, tag_p, 1'b1);
+      end
+      if (s_first < 0) begin
+        s_first = save_edge(engine, tag_s, 1'b0);
+      end
+      if (s_taken < 0) begin
+        s_taken = save_edge(engine, tag_s, 1'b1);
+      end
+      if (t_taken < 0) begin
+        t_taken = save_edge(engine, tag_t, 1'b1);
+      end
+    end
+    r0_fetch = request_edge(engine, tag_r0, 1'b0);
+    p_sent   = request_edge(engine, tag_p, 1'b1);
+    r1_fetch = request_edge(engine, tag_r1, 1'b0);
+    a_first  = restore_edge(engine, tag_a, 1'b0);
+    a_last   = restore_edge(engine, tag_a, 1'b1);
+    r1_last  = restore_edge(engine, tag_r1, 1'b1);
+    $display("%s: R0 fetch %s, R0 held from %s, P taken %s, P sent %s, S from %s to %s, A held from %s, A %s to %s, R1 fetch %s, T taken %s, R1 last %s",
+             where, edge_text(r0_fetch, base), edge_text(r0_held, base), edge_text(p_taken, base),
+             edge_text(p_sent, base), edge_text(s_first, base), edge_text(s_taken, base), edge_text(a_held, base),
+             edge_text(a_first, base), edge_text(a_last, base), edge_text(r1_fetch, base), edge_text(t_taken, base),
+             edge_text(r1_last, base));
+
+    // The case as set up
+    if (request_log.size() == 0 || request_log[0].write || request_log[0].tag != tag_r0) begin
+      fail($sformatf("%s: the first request was not R0's fetch", where));
+    end
+    if (r0_held < 0 || (p_taken >= 0 && r0_held >= p_taken)) begin
+      fail($sformatf("%s: R0's beat 0 was not held at the port before save P was taken", where));
+    end
+    if (p_taken >= 0 && (has_context(engine, tag_r0) || restore_edge(engine, tag_r0, 1'b0) <= p_taken)) begin
+      fail($sformatf("%s: R0 was not taken after save P", where));
+    end
+    if (a_held < 0 || (s_taken >= 0 && a_held >= s_taken)) begin
+      fail($sformatf("%s: A's beat 0 was not held at the port before save S was taken", where));
+    end
+
+    // The write-around passes the fetch, which leaves after the held restore
+    missing = "";
+    check_bound(where, "write-around of P at cluster_request", p_sent, base, 48 + 8, missing);
+    check_bound(where, "beat 0 of save S", s_first, base, 46 + 8, missing);
+    check_bound(where, "beat 3 of save S", s_taken, base, 49 + 8, missing);
+    check_bound(where, "last beat of A", a_last, base, 53 + 8, missing);
+    check_bound(where, "fetch of R1 at cluster_request", r1_fetch, base, 63 + 8, missing);
+    check_bound(where, "last beat of R1", r1_last, base, 75 + 8, missing);
+    check_bound(where, "beat 3 of save T", t_taken, base, 54 + 8, missing);
+    if (p_sent >= 0 && r1_fetch >= 0 && request_place(engine, tag_p, 1'b1) > request_place(engine, tag_r1, 1'b0)) begin
+      fail($sformatf("%s: R1's fetch left ahead of P's write-around", where));
+    end
+    if (r1_fetch >= 0 && (a_first < 0 || r1_fetch <= a_first)) begin
+      fail($sformatf("%s: R1's fetch left before the held restore A was taken", where));
+    end
+    if (p_taken >= 0 && p_sent < 0 && a_last >= 0 && r1_last >= 0) begin
+      fail($sformatf("%s: save P was not written around, so the case was not reached", where));
+    end
+    if (missing != "") begin
+      report_hang(engine, where, missing, base);
+      return;
+    end
+    if (restored_how(engine, tag_r0) != 1 || restored_how(engine, tag_a) != 0 || restored_how(engine, tag_r1) != 1) begin
+      fail($sformatf("%s: R0 and R1 must come through cluster memory and A from the SRAM", where));
+    end
+
+    restore_per_save[engine] = 1'b0;
+    wait_quiet(1000, where);
+    check_registers(where);
+    hint_all_engines(4000, {where, " end"});
+    check_registers({where, " end"});
+  endtask
+
+  // Every entry is parked, records R1 to R3 have been sent and
+  // OVERFLOW_LIMIT is written below them. R1's fetch frees its record, but
+  // two stay in use, not below the limit. R1 is held at the port until save
+  // S is taken, and A's refill cannot read its rows 2 and 3 while R1's
+  // beats 2 and 3 sit in the staging buffer, so no entry frees. S must take
+  // a record on the fetched context's account. Save T pays for A and takes
+  // A's entry once its row 3 is read.
+  //
+  // Each bound is the cycle given below plus one swap period. S is offered
+  // from 26 and taken at once on the fetched context's account, its beats
+  // from 26 to 29, and R1's beats follow, the last at 33. S's write-around asks at
+  // 32 and reaches cluster_request at 41. T's beats follow S's out of the
+  // spill slots, the last at 42, and A's last beat is taken at 46.
+  task automatic limit_below_records(int limit);
+    logic [23:0] tag_r1;
+    logic [23:0] tag_a;
+    logic [23:0] tag_s;
+    logic [23:0] tag_t;
+    int          base;
+    int          r1_held;
+    int          a_held;
+    int          s_first;
+    int          s_taken;
+    int          t_taken;
+    int          r1_fetch;
+    int          s_sent;
+    int          r1_last;
+    int          a_last;
+    int          engine;
+    string       where;
+    string       missing;
+    engine = HELD_ENGINE;
+    where  = $sformatf("limit %0d below three records, engine %0d", limit, engine);
+
+    // Every entry parked, R1 to R3 sent, the limit lowered
+    @(negedge core_clk);
+    request_ready_percent = 100;
+    response_delay        = 0;
+    response_delay_spread = 0;
+    response_gap_percent  = 0;
+    ready_percent[engine] = 100;
+    stored_tags[engine].delete();
+    around_tags[engine].delete();
+    fill_store(engine, STORE_DEPTH);
+    wait_quiet(3000, {where, " setup"});
+    write_around(engine, 3);
+    wait_quiet(1000, {where, " setup"});
+    set_limit(limit, where);
+    tag_r1 = around_tags[engine][0];
+    tag_a  = stored_tags[engine][0];
+
+    // Hints and saves at fixed cycles
+    @(negedge core_clk);
+    request_log.delete();
+    clear_restore_logs();
+    restore_per_save[engine] = 1'b1;
+    save_credits[engine]     = 0;
+    base  = cycle + 4;
+    tag_s = fresh_tag(engine);
+    tag_t = fresh_tag(engine);
+    hint(engine, tag_r1, 0, base);
+    hint(engine, tag_a, 1, base + 21);
+    save_context_with_gaps(engine, tag_s, 3'd2, base + 26, 0, 0, 0, 0);
+    save_context(engine, tag_t, 3'd6);
+
+    r1_held = -1;
+    a_held  = -1;
+    s_first = -1;
+    s_taken = -1;
+    t_taken = -1;
+    while (cycle < base + 3000 && (restore_edge(engine, tag_r1, 1'b1) < 0 || restore_edge(engine, tag_a, 1'b1) < 0
+                                   || t_taken < 0 || request_place(engine, tag_s, 1'b1) < 0)) begin
+      @(negedge core_clk);
+      if (r1_held < 0 && first_beat_held(engine, tag_r1)) begin
+        r1_held = cycle;
+      end
+      if (a_held < 0 && first_beat_held(engine, tag_a)) begin
+        a_held = cycle;
+      end
+      if (s_first < 0) begin
+        s_first = save_edge(engine, tag_s, 1'b0);
+      end
+      if (s_taken < 0) begin
+        s_taken = save_edge(engine, tag_s, 1'b1);
+      end
+      if (t_taken < 0) begin
+        t_taken = save_edge(engine, tag_t, 1'b1);
+      end
+    end
+    r1_fetch = request_edge(engine, tag_r1, 1'b0);
+    s_sent   = request_edge(engine, tag_s, 1'b1);
+    r1_last  = restore_edge(engine, tag_r1, 1'b1);
+    a_last   = restore_edge(engine, tag_a, 1'b1);
+    $display("%s: R1 fetch %s, R1 held from %s, S from %s to %s, S sent %s, R1 last %s, A held from %s, T taken %s, A last %s",
+             where, edge_text(r1_fetch, base), edge_text(r1_held, base), edge_text(s_first, base),
+             edge_text(s_taken, base), edge_text(s_sent, base), edge_text(r1_last, base), edge_text(a_held, base),
+             edge_text(t_taken, base), edge_text(a_last, base));
+
+    // The case as set up
+    if (request_log.size() == 0 || request_log[0].write || request_log[0].tag != tag_r1) begin
+      fail($sformatf("%s: the first request was not R1's fetch", where));
+    end
+    if (r1_held < 0 || (s_first >= 0 && r1_held >= s_first)) begin
+      fail($sformatf("%s: R1's beat 0 was not held at the port before save S's beat 0 was taken", where));
+    end
+
+    // S takes a record above the limit, and both contexts come back
+    missing = "";
+    check_bound(where, "beat 0 of save S", s_first, base, 26 + 8, missing);
+    check_bound(where, "beat 3 of save S", s_taken, base, 29 + 8, missing);
+    check_bound(where, "last beat of R1", r1_last, base, 33 + 8, missing);
+    check_bound(where, "write-around of S at cluster_request", s_sent, base, 41 + 8, missing);
+    check_bound(where, "beat 3 of save T", t_taken, base, 42 + 8, missing);
+    check_bound(where, "last beat of A", a_last, base, 46 + 8, missing);
+    if (missing != "") begin
+      report_hang(engine, where, missing, base);
+      return;
+    end
+
+    restore_per_save[engine] = 1'b0;
+    wait_quiet(1000, where);
+    check_registers(where);
+    set_limit(16, {where, " end"});
+    hint_all_engines(4000, {where, " end"});
+    check_registers({where, " end"});
+  endtask
+
+  // With OVERFLOW_LIMIT written below the records in use, a save may take a
+  // record only while a fetched context waits at the restore port. In the
+  // first case engine 1 takes fetched context R0 at once, so save S must wait
+  // until hint A frees A's entry, however long after the fetch it comes. In
+  // the second, R0 and R1 are fetched together and each is held at the port
+  // until a save has been taken for it, so saves S1 and S2 each take a
+  // record, one while R0 waits and one while R1 waits.
+  //
+  // R0's fetch reaches cluster_request by 19+3c cycles after its hint and its
+  // last beat is taken by 30+4c, as for any fetch, which is 22 and 34 in
+  // column 1. S is held for HOLD_SPAN cycles and for a read of RECORDS. A's
+  // hint is sampled at 0, its row 3 is read in cycle 9 and frees the entry,
+  // and the held beat 0 of S is taken at the second edge after that, at 11.
+  // The bound is that cycle plus one swap period.
+  localparam int HOLD_SPAN = 300;
+
+  task automatic credit_ends_at_restore();
+    logic [23:0] tag_r0;
+    logic [23:0] tag_a;
+    logic [23:0] tag_s;
+    logic [23:0] fetched   [2];
+    logic [23:0] saved     [2];
+    int          held_from [2];
+    int          released  [2];
+    int          allocated [2];
+    logic [31:0] records;
+    logic        slverr;
+    int          engine;
+    int          column;
+    int          base;
+    int          offered;
+    int          r0_held;
+    int          r0_fetch;
+    int          r0_last;
+    int          s_first;
+    int          s_sent;
+    int          a_last;
+    int          first;
+    int          waiting;
+    int          in_use;
+    string       where;
+    string       missing;
+    engine = HELD_ENGINE;
+    column = engine % 4;
+
+    // ------------------------------------------------------------------------
+    // Fetched context taken at once, limit 0 below four records
+    // ------------------------------------------------------------------------
+    where = $sformatf("limit 0 below four records, fetched context taken at once, engine %0d", engine);
+    @(negedge core_clk);
+    request_ready_percent = 100;
+    response_delay        = 0;
+    response_delay_spread = 0;
+    response_gap_percent  = 0;
+    ready_percent[engine] = 100;
+    restore_per_save[engine] = 1'b0;
+    stored_tags[engine].delete();
+    around_tags[engine].delete();
+    fill_store(engine, STORE_DEPTH);
+    wait_quiet(3000, {where, " setup"});
+    write_around(engine, 4);
+    wait_quiet(1000, {where, " setup"});
+    set_limit(0, where);
+    tag_r0 = around_tags[engine][0];
+    tag_a  = stored_tags[engine][0];
+
+    // R0 fetched and taken with ready at 1
+    @(negedge core_clk);
+    request_log.delete();
+    clear_restore_logs();
+    base = cycle + 4;
+    hint(engine, tag_r0, 0, base);
+    r0_held = -1;
+    while (cycle < base + 300 && restore_edge(engine, tag_r0, 1'b1) < 0) begin
+      @(negedge core_clk);
+      if (r0_held < 0 && first_beat_held(engine, tag_r0)) begin
+        r0_held = cycle;
+      end
+    end
+    r0_fetch = request_edge(engine, tag_r0, 1'b0);
+    r0_last  = restore_edge(engine, tag_r0, 1'b1);
+    missing  = "";
+    check_bound(where, "fetch of R0 at cluster_request", r0_fetch, base, 19 + 3 * column, missing);
+    check_bound(where, "last beat of R0", r0_last, base, 30 + 4 * column, missing);
+    if (r0_held >= 0) begin
+      fail($sformatf("%s: R0's beat 0 was held at the port at +%0d with ready at 1", where, r0_held - base));
+    end
+    if (missing != "") begin
+      report_hang(engine, where, missing, base);
+      return;
+    end
+
+    // S offered long after R0 was taken, held with RECORDS unchanged
+    wait_cycles(300);
+    apb_read(REGISTER_RECORDS_LOW, records, slverr);
+    if (slverr || int'(records[8 * engine +: 8]) != 3) begin
+      fail($sformatf("%s: RECORDS reads %0d after R0's fetch (pslverr %b), expected 3", where,
+                     records[8 * engine +: 8], slverr));
+    end
+    @(negedge core_clk);
+    request_log.delete();
+    offered = cycle;
+    tag_s   = fresh_tag(engine);
+    save_context(engine, tag_s, 3'd4);
+    fork
+      wait_cycles(HOLD_SPAN);
+      apb_read(REGISTER_RECORDS_LOW, records, slverr);
+    join
+    wait_cycles(1);
+    s_first = save_edge(engine, tag_s, 1'b0);
+    if (s_first >= 0) begin
+      fail($sformatf("%s: beat 0 of save S taken at +%0d from its offer, %0d cycles after R0's last beat, with no fetched context at the port",
+                     where, s_first - offered, s_first - r0_last));
+    end
+    if (request_place(engine, tag_s, 1'b1) >= 0) begin
+      fail($sformatf("%s: save S written around at cluster_request at +%0d from its offer", where,
+                     request_edge(engine, tag_s, 1'b1) - offered));
+    end
+    if (slverr || int'(records[8 * engine +: 8]) != 3) begin
+      fail($sformatf("%s: RECORDS reads %0d while save S is held (pslverr %b), expected 3", where,
+                     records[8 * engine +: 8], slverr));
+    end
+    $display("%s: R0 fetch %s, R0 last %s, S %s", where, edge_text(r0_fetch, base), edge_text(r0_last, base),
+             s_first < 0 ? $sformatf("held for %0d cycles", cycle - offered)
+                         : $sformatf("taken at +%0d from its offer", s_first - offered));
+
+    // A's refill frees its entry, which S takes
+    @(negedge core_clk);
+    base = cycle + 4;
+    hint(engine, tag_a, 1, base);
+    while (cycle < base + 300 && (save_edge(engine, tag_s, 1'b0) < 0 || restore_edge(engine, tag_a, 1'b1) < 0)) begin
+      @(negedge core_clk);
+    end
+    first   = save_edge(engine, tag_s, 1'b0);
+    a_last  = restore_edge(engine, tag_a, 1'b1);
+    missing = "";
+    if (s_first < 0) begin
+      check_bound(where, "beat 0 of save S", first, base, 11 + 8, missing);
+    end
+    check_bound(where, "last beat of A", a_last, base, 14, missing);
+    $display("%s: A hinted, S from %s, A last %s", where, s_first < 0 ? edge_text(first, base) : "before the hint",
+             edge_text(a_last, base));
+    if (missing != "") begin
+      report_hang(engine, where, missing, base);
+      return;
+    end
+    wait_quiet(1000, where);
+    s_sent = request_edge(engine, tag_s, 1'b1);
+    if (s_first < 0 && s_sent >= 0) begin
+      fail($sformatf("%s: save S written around at +%0d after A's hint freed an entry", where, s_sent - base));
+    end
+    check_registers(where);
+    set_limit(16, {where, " end"});
+    hint_all_engines(4000, {where, " end"});
+    check_registers({where, " end"});
+
+    // ------------------------------------------------------------------------
+    // Two fetched contexts, each held for a save, limit 2 below four records
+    // ------------------------------------------------------------------------
+    where = $sformatf("limit 2 below four records, fetched contexts held for saves, engine %0d", engine);
+    @(negedge core_clk);
+    stored_tags[engine].delete();
+    around_tags[engine].delete();
+    fill_store(engine, STORE_DEPTH);
+    wait_quiet(3000, {where, " setup"});
+    write_around(engine, 4);
+    wait_quiet(1000, {where, " setup"});
+    set_limit(2, where);
+    apb_read(REGISTER_RECORDS_LOW, records, slverr);
+    if (slverr || int'(records[8 * engine +: 8]) != 4) begin
+      fail($sformatf("%s: RECORDS reads %0d before the first fetch (pslverr %b), expected 4", where,
+                     records[8 * engine +: 8], slverr));
+    end
+
+    // R0 and R1 hinted, S1 and S2 offered at once
+    @(negedge core_clk);
+    request_log.delete();
+    clear_restore_logs();
+    restore_per_save[engine] = 1'b1;
+    save_credits[engine]     = 0;
+    base       = cycle + 4;
+    fetched[0] = around_tags[engine][0];
+    fetched[1] = around_tags[engine][1];
+    saved[0]   = fresh_tag(engine);
+    saved[1]   = fresh_tag(engine);
+    hint(engine, fetched[0], 0, base);
+    hint(engine, fetched[1], 2, base + 2);
+    save_context_with_gaps(engine, saved[0], 3'd3, base, 0, 0, 0, 0);
+    save_context(engine, saved[1], 3'd6);
+    for (int index = 0; index < 2; index++) begin
+      held_from[index] = -1;
+      released[index]  = -1;
+    end
+    while (cycle < base + 400 && (restore_edge(engine, fetched[1], 1'b1) < 0 || restore_edge(engine, fetched[0], 1'b1) < 0
+                                  || save_edge(engine, saved[1], 1'b1) < 0 || request_place(engine, saved[1], 1'b1) < 0)) begin
+      @(negedge core_clk);
+      for (int index = 0; index < 2; index++) begin
+        if (held_from[index] < 0 && first_beat_held(engine, fetched[index])) begin
+          held_from[index] = cycle;
+        end
+        if (released[index] < 0 && cluster_response_valid && int'(cluster_response_engine) == engine
+            && cluster_response_tag == fetched[index] && cluster_response_beat == 2'd3 && !cluster_response_error) begin
+          released[index] = cycle + 2 + column;
+        end
+      end
+    end
+    for (int index = 0; index < 2; index++) begin
+      allocated[index] = save_edge(engine, saved[index], 1'b0);
+    end
+    $display("%s: R0 held from %s, freed %s, taken %s; S1 at %s; R1 held from %s, freed %s, taken %s; S2 at %s",
+             where, edge_text(held_from[0], base), edge_text(released[0], base),
+             edge_text(restore_edge(engine, fetched[0], 1'b0), base), edge_text(allocated[0], base),
+             edge_text(held_from[1], base), edge_text(released[1], base),
+             edge_text(restore_edge(engine, fetched[1], 1'b0), base), edge_text(allocated[1], base));
+    missing = "";
+    for (int index = 0; index < 2; index++) begin
+      check_bound(where, $sformatf("last beat of R%0d", index), restore_edge(engine, fetched[index], 1'b1), base,
+                  300, missing);
+      check_bound(where, $sformatf("write-around of S%0d at cluster_request", index + 1),
+                  request_edge(engine, saved[index], 1'b1), base, 300, missing);
+    end
+    if (missing != "") begin
+      report_hang(engine, where, missing, base);
+      return;
+    end
+
+    // Each save allocated while a fetched context waited, and never above four
+    for (int index = 0; index < 2; index++) begin
+      waiting = -1;
+      for (int candidate = 0; candidate < 2; candidate++) begin
+        if (held_from[candidate] >= 0 && held_from[candidate] <= allocated[index]
+            && allocated[index] <= restore_edge(engine, fetched[candidate], 1'b0)) begin
+          waiting = candidate;
+        end
+      end
+      if (waiting < 0) begin
+        fail($sformatf("%s: save S%0d took a record at +%0d with no fetched context waiting at the port", where,
+                       index + 1, allocated[index] - base));
+      end
+      in_use = 4;
+      for (int other = 0; other < 2; other++) begin
+        if (released[other] >= 0 && released[other] < allocated[index]) begin
+          in_use--;
+        end
+        if (allocated[other] <= allocated[index]) begin
+          in_use++;
+        end
+      end
+      if (in_use > 4) begin
+        fail($sformatf("%s: %0d records in use after save S%0d took one at +%0d, above the 4 in use before the first fetch",
+                       where, in_use, index + 1, allocated[index] - base));
+      end
+    end
+
+    restore_per_save[engine] = 1'b0;
+    wait_quiet(1000, where);
+    apb_read(REGISTER_RECORDS_LOW, records, slverr);
+    if (slverr || int'(records[8 * engine +: 8]) != 4) begin
+      fail($sformatf("%s: RECORDS reads %0d after both fetches (pslverr %b), expected 4", where,
+                     records[8 * engine +: 8], slverr));
+    end
+    check_registers(where);
+    set_limit(16, {where, " end"});
+    hint_all_engines(4000, {where, " end"});
+    check_registers({where, " end"});
+  endtask
+
+  task automatic test_write_around_past_fetch();
+    write_around_past_fetch();
+  endtask
+
+  task automatic test_limit_below_records();
+    limit_below_records(1);
+    limit_below_records(0);
+    credit_ends_at_restore();
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
   task automatic init_bench();
@@ -4518,6 +5210,8 @@ module csu_cluster_tb;
       ready_percent[engine]   = 100;
       hold_restore[engine]    = 1'b0;
       restore_after_save[engine] = 1'b0;
+      restore_per_save[engine]   = 1'b0;
+      save_credits[engine]       = 0;
       restore_waiting[engine] = 1'b0;
       stray_before_fetch[engine] = -1;
       response_at_edge[engine]   = -1;
@@ -4587,6 +5281,8 @@ module csu_cluster_tb;
       "apb_reset":    return 12000;
       "registers":    return 16000;
       "reviews":      return 20000;
+      "write_around_past_fetch": return 12000;
+      "limit_below_records":     return 24000;
       default:        return 1000;
     endcase
   endfunction
@@ -4607,6 +5303,8 @@ module csu_cluster_tb;
       "apb_reset":    test_apb_reset();
       "registers":    test_registers();
       "reviews":      test_reviews();
+      "write_around_past_fetch": test_write_around_past_fetch();
+      "limit_below_records":     test_limit_below_records();
       default:        fail($sformatf("no run is called %s", test_name));
     endcase
     wait_cycles(8);
