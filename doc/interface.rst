@@ -306,9 +306,21 @@ when these hold:
 
 * spill slot b is already free, which is the case one cycle after beat b of
   the previous save has been written to the SRAM or sent to cluster memory,
-* for beat 0, an entry was free or fewer write-around records than the limit
-  in OVERFLOW_LIMIT were in use one cycle earlier,
+* for beat 0, one cycle earlier an entry was free, fewer write-around records
+  than the limit in OVERFLOW_LIMIT were in use or the partition held the
+  record credit,
 * the core domain is out of reset (section 12).
+
+A fetch that ends with beat 3 gives its partition the record credit from the
+edge at which the partition takes that beat, 2+c edges after
+``cluster_response`` takes it for a partition in column c. An error beat gives
+none. The credit ends at the next allocation at beat 0 of a save, to an entry
+or a record, or at the edge at which the engine takes the fetched context's
+beat 0, whichever comes first. A beat 3 taken in the cycle of that allocation
+leaves it set. With the credit, a save may take a record even when the
+records in use are not below the limit, so a record above the limit is taken
+only while a fetched context waits at the restore port, at most one for each
+fetched context.
 
 The save is allocated its entry or record in the cycle after beat 0's
 transfer. The engine issues a thread's lookup only after beat 0 of its save
@@ -318,9 +330,10 @@ transfer or later finds the thread's entry or record.
 A restore is four beats 0 to 3 in order, with the tag on every beat and
 ``engineN_restore_last`` on beat 3. The beats of one context are not
 interleaved with another's, but gaps between them are possible. The engine
-may hold ``engineN_restore_ready`` low until its own save has been taken,
-because a refill that waits for a staging slot lets save halves through to
-the SRAM.
+may hold ``engineN_restore_ready`` low before the first beat of a restore
+until a save of its own has been taken for that restore, one save for each
+restore, as an engine whose resident threads are all in use must. It never
+makes a restore wait for a second save.
 
 When several entries of one engine are waking and fully written at the same
 time, they are restored in this order: highest priority first, then the older
@@ -373,8 +386,9 @@ The arbiter serves the eight engines in strict round-robin order. The first
 requesting engine after the one last served waits until the queue has credit
 and free cycles for its burst, and no other engine is served meanwhile. The
 order between engines is otherwise free, but each engine's requests leave in
-the order in which the engine's partition issued them, and a requesting
-engine waits for at most seven other bursts.
+the order in which the engine's partition issued them, except that a pending
+write-around can pass an older fetch (section 7.1). A requesting engine waits
+for at most seven other bursts.
 
 6.2 Responses
 -------------
@@ -405,15 +419,24 @@ The testbench models cluster memory as follows:
 7.1 Spill channel
 -----------------
 
-The partition's spill channel holds write-arounds and fetches in strict issue
-order. A write-around takes its place in the cycle after beat 0 of its save
-is accepted and asks for a grant once all four beats are in the spill buffer.
-A fetch takes its place when a hint matches its record, and asks for a grant
+The partition's spill channel holds write-arounds and fetches in issue order.
+A write-around takes its place in the cycle after beat 0 of its save is
+accepted and asks for a grant once all four beats are in the spill buffer. A
+fetch takes its place when a hint matches its record, and asks for a grant
 once it is at the head, its record's write-around has been sent and the whole
 staging buffer is empty. While such a fetch is at the head, no new refill is
 granted in that partition. The refill in progress finishes, and the staging
 buffer is then reserved for the fetch from the cycle in which it raises
 ``spill_request`` until its beat 3 or its error beat arrives.
+
+Requests leave in strict issue order with one exception. The channel chooses
+its head in a cycle in which it has no request or burst and the head is ready,
+and it raises ``spill_request`` in the next cycle. The pending write-around
+passes an older fetch that waits for the staging buffer (the buffer holds a
+beat, a refill is in progress or a fetch is outstanding) if
+``engineN_restore_valid`` = 1 and ``engineN_restore_ready`` = 0 in the cycle
+before that choice. The fetch keeps new refills held meanwhile. With
+``engineN_restore_ready`` held at 1 the order is strict.
 
 ``spill_request`` is high while the head is ready and not yet granted, and
 ``spill_request_write`` gives its kind. ``spill_grant`` is a one-cycle pulse.
@@ -513,17 +536,19 @@ Bits not listed read as 0. The access rules are:
   cycle.
 * A read of a core-snapshot register holds ``apb_pready`` low while a
   four-phase handshake with the core runs, and completes within 16
-  ``apb_pclk`` cycles. The core captures that one register when it sees the
-  request, so two registers read one after the other are taken at different
-  times. The APB side starts the handshake only after two samples of the
-  previous acknowledge read low, and takes the word after two samples of the
-  new acknowledge read high.
+  ``apb_pclk`` cycles of its setup phase. The core captures that one register
+  when it sees the request, so two registers read one after the other are
+  taken at different times. The APB side starts the handshake only after two
+  samples of the previous acknowledge read low, and takes the word after two
+  samples of the new acknowledge read high.
 * A read of ERROR clears in the core only the bits that it returned. An
   error event in the cycle of the capture stays set.
 * A snapshot read while STATE.core_active is 0, or one that a core reset
   interrupts before the APB side has taken the word, completes with
   ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. A read that finds
-  core_active low fails even if the acknowledge arrives in the same cycle.
+  core_active low fails even if the acknowledge arrives in the same cycle. A
+  read whose request is raised only after the reset completes normally, with
+  data captured after the reset.
 * An access to an unmapped offset, including 0x00C, offsets above 0x034 and
   any address with bits [1:0] not 0, completes in the first access cycle with
   ``apb_pslverr`` = 1, and a read returns 0. So does a write to a read-only
@@ -537,8 +562,13 @@ Bits not listed read as 0. The access rules are:
   asks for the value after its own reset. When STATE reads core_active = 1
   and config_busy = 0, the core uses the value that OVERFLOW_LIMIT returns. A
   write during a handshake is sent after it, and the last value written is
-  the one in use. Records already in use above a lowered limit stay in use,
-  and new write-arounds wait until fewer records than the limit are in use.
+  the one in use. With the core active and no other handshake running,
+  STATE.config_busy falls within 7 ``apb_pclk`` cycles of the edge at which
+  the write completes, so a read of STATE whose setup phase is sampled 8 or
+  more cycles after that edge returns config_busy = 0. Records already in use
+  above a lowered limit stay in use, and new write-arounds wait until fewer
+  records than the limit are in use or a fetch has left the record credit
+  (section 4).
 * SAVE_COUNT and the other counters add the number of events in each cycle,
   so events of several engines in one cycle are all counted. PARKED and
   RECORDS hold the partitions' counts, registered in the top.
@@ -643,8 +673,10 @@ bank, key or resource.
 | or restoring                       | from the read of its row 0 until the read of its row 3.                    |
 +------------------------------------+----------------------------------------------------------------------------+
 | Hint compared in the cycle in      | The free wins. The entry is freed and does not wake, and the hint counts   |
-| which its entry is freed           | as matched, so no error is raised. The next context saved in that entry    |
-|                                    | needs its own hint.                                                        |
+| which its entry or record is freed | as matched, so no error is raised. The next context saved in that entry    |
+|                                    | needs its own hint. The same holds for a record freed by its fetch's beat  |
+|                                    | 3 or error beat. A hint compared in that cycle counts as matched and       |
+|                                    | starts nothing, and a later one is unknown.                                |
 +------------------------------------+----------------------------------------------------------------------------+
 | Hint for a record whose fetch is   | No effect and no error.                                                    |
 | pending or outstanding             |                                                                            |
@@ -673,18 +705,22 @@ bank, key or resource.
 | Refill waiting for a staging slot  | The refill does not hold the SRAM, so save halves are written meanwhile.   |
 | and save halves                    | The refill continues when its slot drains, and no other refill starts      |
 |                                    | before its row 3 is read. The engine may therefore hold                    |
-|                                    | ``engineN_restore_ready`` low until its save is taken.                     |
+|                                    | ``engineN_restore_ready`` low before the first beat of a restore until a   |
+|                                    | save of its own has been taken for that restore, one save for each         |
+|                                    | restore, as an engine whose resident threads are all in use must. It never |
+|                                    | makes a restore wait for a second save.                                    |
 +------------------------------------+----------------------------------------------------------------------------+
 | Fetch and its own write-around     | The fetch leaves after the write-around's last beat, and cluster memory    |
 |                                    | serves them in order, so the fetch returns the context.                    |
 +------------------------------------+----------------------------------------------------------------------------+
 | Fetches matched in one cycle       | They queue in the spill channel in record order.                           |
 +------------------------------------+----------------------------------------------------------------------------+
-| Fetch matched in the cycle in      | The fetch goes ahead of that write-around in the spill channel.            |
-| which a write-around is placed     |                                                                            |
+| Fetch matched in the cycle in      | The fetch goes ahead of that write-around in the spill channel, unless the |
+| which a write-around is placed     | write-around passes it under the rule of section 7.1.                      |
 +------------------------------------+----------------------------------------------------------------------------+
 | Fetch at the head and new refills  | While a fetch whose write-around has been sent is at the head of the spill |
-|                                    | channel, no new refill starts in that partition. The refill in progress    |
+|                                    | channel, no new refill starts in that partition, also while the pending    |
+|                                    | write-around passes the fetch (section 7.1). The refill in progress        |
 |                                    | finishes, and the staging buffer is then reserved for the fetch until its  |
 |                                    | beat 3 or its error beat arrives.                                          |
 +------------------------------------+----------------------------------------------------------------------------+
@@ -704,15 +740,22 @@ bank, key or resource.
 |                                    | order is kept. Bursts of different columns never meet at the queue,        |
 |                                    | because the arbiter reserves each beat's cycle.                            |
 +------------------------------------+----------------------------------------------------------------------------+
-| Save port at the overflow limit    | Beat 0 of a new save waits while no entry is free and the records in use   |
-|                                    | have reached the limit. It is taken once an entry frees (a refill has read |
-|                                    | its row 3) or a record frees (its fetch has ended), and an entry freed in  |
-|                                    | a cycle can be allocated from the next cycle. Beats 1 to 3 of a started    |
-|                                    | save are not held by the limit. An entry is preferred to a record.         |
+| Save port at the overflow limit    | Beat 0 of a new save waits while no entry is free, the records in use are  |
+|                                    | not below the limit and the partition holds no record credit (section 4).  |
+|                                    | It is taken once an entry frees (a refill has read its row 3) or a fetch   |
+|                                    | ends and frees its record. After beat 3 the record credit admits it, and   |
+|                                    | after an error beat it is admitted only if fewer records than the limit    |
+|                                    | are left in use. A held beat 0 offered then is taken at the second edge    |
+|                                    | after the entry or record frees, which for a record is 4+c cycles after    |
+|                                    | ``cluster_response`` takes the fetch's beat 3 or error beat, for column c, |
+|                                    | if spill slot 0 is free by then. Beats 1 to 3 of a started save are not    |
+|                                    | held by the limit. An entry is preferred to a record.                      |
 +------------------------------------+----------------------------------------------------------------------------+
 | Limit written below the records in | No record is freed. New write-arounds wait until fewer records than the    |
-| use                                | limit are in use. A limit of 0 stops write-arounds. A beat 0 that ready    |
-|                                    | had already allowed under the old limit still allocates its record.        |
+| use                                | limit are in use, except for one save while a fetched context waits at the |
+|                                    | restore port (the record credit of section 4). With no fetched context     |
+|                                    | waiting, a limit of 0 stops all write-arounds. A beat 0 that ready had     |
+|                                    | already allowed under the old limit still allocates its record.            |
 +------------------------------------+----------------------------------------------------------------------------+
 | ERROR read and a new error event   | An event in the cycle of the capture stays set, and only the returned bits |
 |                                    | are cleared.                                                               |
@@ -791,9 +834,10 @@ edge by edge.
 |            |                      |                          | can complete.                        |
 +------------+----------------------+--------------------------+--------------------------------------+
 
-While ``core_rst_n`` is low, the engines, the lookup engines and cluster
-memory must drive no valid or ready. Hints that arrive while the core is in
-reset are dropped without being counted as unknown.
+The engines, the lookup engines and cluster memory may still drive valid and
+ready until edge L+2, and what completes then is discarded. From edge L+3
+until H they drive none. Hints that arrive while the core is in reset are
+dropped without being counted as unknown.
 
 A core reset alone has these outcomes:
 
@@ -819,7 +863,8 @@ A core reset alone has these outcomes:
   while STATE.core_active is 0, and so does a read whose request is still
   high after the reset. A read that the reset interrupts completes either
   with that error or, if the APB side had already taken the word, with the
-  data captured before the reset.
+  data captured before the reset. A read whose request is raised only after
+  the reset completes normally, with data captured after the reset.
 
 A save offered from the first cycle after a core reset is taken at edge H+4,
 because every entry and spill slot is then free, and a hint is taken from

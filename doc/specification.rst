@@ -173,8 +173,9 @@ The partition contains the units below.
 |                          | engine edge, so that ``engine_restore_ready`` loads one register       |
 |                          | level.                                                                 |
 +--------------------------+------------------------------------------------------------------------+
-| Spill channel            | Sends write-arounds and fetches to the top's spill arbiter, strictly   |
-|                          | in issue order.                                                        |
+| Spill channel            | Sends write-arounds and fetches to the top's spill arbiter in issue    |
+|                          | order, except that a write-around can pass a fetch that waits for the  |
+|                          | staging buffer (section 14.1).                                         |
 +--------------------------+------------------------------------------------------------------------+
 | Write-around records     | 16 entries of tag, priority and a fetch-pending flag for contexts held |
 |                          | in cluster memory.                                                     |
@@ -430,23 +431,36 @@ memory. The lowest-numbered free write-around record is allocated with the
 tag and priority, and the write-around takes its place in the partition's
 spill channel at that moment. It asks the arbiter only once all four beats are
 in the spill buffer, so an engine that pauses in mid-save does not hold the
-shared arbiter. At most ``config_overflow_limit`` records are in use. The
-limit comes from register OVERFLOW_LIMIT, which resets to 16 and saturates at
-16. Beyond it, the save port holds beat 0 of the next save until an entry or a
-record frees.
+shared arbiter. The limit ``config_overflow_limit`` comes from register
+OVERFLOW_LIMIT, which resets to 16 and saturates at 16. The save port holds
+beat 0 of a save until an entry is free, fewer records than the limit are in
+use or the partition holds the record credit.
+
+A fetched context frees its record but no entry, and the engine may hold it
+until a save has been taken for it (section 14.6). With the limit written
+below the records in use, that save would have no place, so the record credit
+gives it a record. The credit is set in the cycle after a fetch's beat 3
+arrives without error. It ends at the next allocation at beat 0, to an entry
+or a record, unless another fetch's beat 3 arrives in that cycle, or when the
+fetched context's beat 0 is taken at the restore port. No allocation comes
+between the fetch's beat 3 and the credit's use, so a free record exists
+whenever the credit is used.
 
 A hint that matches a record sets its fetch-pending flag, and the fetch takes
 its place in the spill channel at that moment, behind the record's own
 write-around. The fetch asks the arbiter once it is at the head of the
-channel, the write-around has been sent and the whole staging buffer is
-empty. While it waits at the head, no new refill is granted in that
-partition, so refills cannot hold it off (Cirque-CSU design review, M6 and
-S2), and the fetched context is restored within the bound of the Cirque-CSU
-interface, section 9, even at the full swap rate. The
-staging buffer is then reserved for its beats, so the return path does not
-stall (section 14.1). The fetched beats are held until beat 3 has arrived, so
-that an error never leaves part of a context at the engine, and then leave
-like a refill. The record is freed when beat 3 arrives.
+channel, the write-around has been sent and the whole staging buffer is empty.
+While it waits at the head, no new refill is granted in that partition, so
+refills cannot hold it off (Cirque-CSU design review, M6 and S2), and the
+fetched context is restored within the bound of the Cirque-CSU interface,
+section 9, even at the full swap rate. The pending write-around passes such a
+fetch while the engine leaves an offered restore beat untaken, because the
+engine may hold that restore until its next save is taken, and that save needs
+the spill slots that the write-around holds (section 14.1). Refills stay held
+meanwhile. The staging buffer is then reserved for the fetch's beats, so the
+return path does not stall (section 14.1). The fetched beats are held until
+beat 3 has arrived, so that an error never leaves part of a context at the
+engine, and then leave like a refill. The record is freed when beat 3 arrives.
 
 Cluster memory serves requests to one key in arrival order, and the arbiter
 keeps each partition's order, so a fetch cannot overtake the write-around that
@@ -870,57 +884,65 @@ followed by its wire, plus the skew. An output budget is the delay that the
 top needs after the pin, which is its wire and logic and its capturing
 register's setup time, or its own port budget, plus the skew.
 
-The top's share is estimated from the floorplan of section 11 with these
+The top's share is derived from the floorplan of section 11 with these
 figures for the slow LVT corner:
 
-* register clock to output 80 ps, setup 30 ps (``SDFHx1``),
-* port buffer and strip wire 20 ps,
-* repeated wire on M4 to M6 0.6 ps per um,
-* a select of three inputs 60 ps, and a fan-out tree 20 ps to two
-  partitions and 40 ps to eight.
+* register clock to output 90 ps (``DFFHQNx2`` into 5 fF), setup 15 ps
+  (``DFFHQN``),
+* port buffer and edge strip 45 ps (``BUFx4`` into 3 fF),
+* repeated wire 0.8 ps per um (``BUFx6f`` every 100 um on the pre-route RC,
+  with 25% for detours), rounded to 10 ps, over 222 um from the spine
+  register at mid-array to partitions 0 and 3, 82 um from a column register
+  to its pins and 502 um from the west edge to the far pin,
+* a gate of 40 ps on grant and fill, and on the spill outputs a valid fan-out
+  of 80 ps and the column's AND-OR merge of 40 ps.
 
-The budgets are rounded up to 50 ps. They are estimates until the top is
-placed, and the first top placement replaces them.
+The budgets are rounded up to 10 ps. Ports behind top registers keep their
+``func`` budgets in ``shift``, because those depend on the top's registers
+and wires, not on the period.
 
 +--------------------------------+---------+------------------------------------------+-----------+-----------+
 | Partition ports                | Dir     | Top's share                              | Top (ps)  | Budget    |
 |                                |         |                                          |           | (ps)      |
 +================================+=========+==========================================+===========+===========+
-| ``engine_save_*``,             | in      | port budget 400 and port buffer 20       | 420       | 450       |
+| ``engine_save_*``,             | in      | port budget 400, buffer and strip 45     | 445       | 470       |
 | ``engine_restore_ready``       |         |                                          |           |           |
 +--------------------------------+---------+------------------------------------------+-----------+-----------+
-| ``engine_restore_*``,          | out     | port buffer 20 and port budget 400       | 420       | 450       |
+| ``engine_restore_*``,          | out     | buffer and strip 45, port budget 400     | 445       | 470       |
 | ``engine_save_ready``          |         |                                          |           |           |
 +--------------------------------+---------+------------------------------------------+-----------+-----------+
-| ``hint_valid``, ``hint_tag``   | in      | spine register at mid-array 80, 225 um   | 255       | 300       |
-|                                |         | of wire 135, fan-out to eight 40         |           |           |
+| ``hint_valid``, ``hint_tag``,  | in      | register for all eight partitions 90,    | 270       | 300       |
+| ``config_overflow_limit``,     |         | 222 um of wire 180                       |           |           |
+| ``core_rst_n``                 |         |                                          |           |           |
 +--------------------------------+---------+------------------------------------------+-----------+-----------+
-| ``spill_grant``, ``fill_*``    | in      | column stage in the spine 80, 80 um of   | 148       | 200       |
-|                                |         | wire 48, fan-out to two 20               |           |           |
+| ``spill_grant``, ``fill_*``    | in      | column register 90, gate 40, 82 um of    | 200       | 230       |
+|                                |         | wire 70                                  |           |           |
 +--------------------------------+---------+------------------------------------------+-----------+-----------+
-| ``spill_*`` outputs            | out     | 80 um of wire 48, select of upper, lower | 138       | 200       |
-|                                |         | and eastern inputs 60, setup 30          |           |           |
+| ``spill_*`` outputs            | out     | 82 um of wire 70, valid fan-out 80,      | 205       | 230       |
+|                                |         | merge 40, setup 15                       |           |           |
 +--------------------------------+---------+------------------------------------------+-----------+-----------+
-| ``status_*``                   | out     | 80 um of wire 48 to a capture register   | 78        | 150       |
-|                                |         | beside the column, setup 30              |           |           |
+| ``status_*``                   | out     | 222 um of wire 180 to the counters'      | 195       | 220       |
+|                                |         | input register, setup 15                 |           |           |
 +--------------------------------+---------+------------------------------------------+-----------+-----------+
-| ``config_overflow_limit``      | in      | register near the west edge 80, 500 um   | 420       | 450       |
-|                                |         | of wire 300, fan-out to eight 40         |           |           |
+| ``scan_*`` in ``func``         | both    | port budget 400, buffer and strip 45,    | 845       | 870       |
+|                                |         | 502 um of wire 400                       |           |           |
 +--------------------------------+---------+------------------------------------------+-----------+-----------+
-| ``core_rst_n``                 | in      | second reset stage up to 500 um away 80, | 420       | 450       |
-|                                |         | wire 300, fan-out to eight 40            |           |           |
+| ``engine_*`` in ``shift``      | both    | port budget 4,000, buffer and strip 45   | 4,045     | 4,070     |
 +--------------------------------+---------+------------------------------------------+-----------+-----------+
-| ``scan_*`` in ``func``         | both    | port budget 400, 500 um of wire 300      | 700       | 750       |
+| ``scan_*`` in ``shift``        | both    | port budget 4,000, buffer and strip 45,  | 4,445     | 4,470     |
+|                                |         | 502 um of wire 400                       |           |           |
 +--------------------------------+---------+------------------------------------------+-----------+-----------+
-| All ports in ``shift``         | both    | port budget 4,000, 500 um of wire 300    | 4,300     | 4,350     |
+| Other ports in ``shift``       |         | as in ``func``                           |           | as in     |
+|                                |         |                                          |           | ``func``  |
 +--------------------------------+---------+------------------------------------------+-----------+-----------+
 
 Each budget includes the 25 ps skew. For hold, each partition input and
-output takes a minimum delay of -25 ps, which is the skew alone, and the
-top's minimum wire and clock-to-output delays are left as margin. The budgets
-assume that the top captures each partition's spill and status outputs and
-drives its spill grant and fill inputs from a register stage in the spine
-beside the partition's column.
+output takes a minimum delay of -25 ps in both modes, which is the skew
+alone, and the top's minimum wire and clock-to-output delays are left as
+margin. The budgets assume that the top drives each partition's spill grant
+and fill inputs from a register stage in the spine beside the partition's
+column, captures its spill outputs in that stage and its status outputs in
+the counters' input registers.
 
 13.3 Stage margins
 ------------------
@@ -973,15 +995,24 @@ M7 of the Cirque-CSU design review.
 * ``spill_request`` is low from the first burst cycle until the next head is
   ready, and it rises at the earliest in the second cycle after a burst's
   last beat.
-* The spill channel keeps strict issue order. A write-around takes its place
-  in the cycle after beat 0 of its save is accepted, and a fetch when the
-  hint matches its record. Fetches matched in the same cycle queue in record
-  order, and fetches matched in the cycle in which a write-around is placed
-  go ahead of it. At most one write-around is pending at a time.
-* While a fetch whose write-around has been sent is at the head, no new
-  refill is granted. The refill in progress finishes, and the fetch then
-  takes the whole staging buffer, reserved from the cycle in which it raises
-  ``spill_request`` until its beat 3 or its error beat (M6).
+* The spill channel keeps issue order with one exception. The pending
+  write-around passes an older fetch that waits for the staging buffer (a
+  beat held, a refill in progress or a fetch outstanding) when
+  ``restore_stalled`` is 1 in the cycle in which the head is chosen, the
+  cycle before ``spill_request`` rises. ``restore_stalled`` is a register, 1
+  in the cycle after one with ``engine_restore_valid`` = 1 and
+  ``engine_restore_ready`` = 0. With restore ready held at 1 the order is
+  strict, so the fetch bound of the Cirque-CSU interface, section 9, holds.
+* A write-around takes its place in the cycle after beat 0 of its save is
+  accepted, and a fetch when the hint matches its record. Fetches matched in
+  the same cycle queue in record order, and fetches matched in the cycle in
+  which a write-around is placed go ahead of it. At most one write-around is
+  pending at a time.
+* While a fetch whose write-around has been sent is at the head, no new refill
+  is granted, also while the pending write-around passes it. The refill in
+  progress finishes, and the fetch then takes the whole staging buffer,
+  reserved from the cycle in which it raises ``spill_request`` until its beat
+  3 or its error beat (M6).
 
 14.2 Spill arbiter and return path
 ----------------------------------
@@ -1035,10 +1066,10 @@ M7 of the Cirque-CSU design review.
 * A save is 4 beats, and its tag and priority are taken with beat 0. Gaps
   between beats are allowed.
 * The save port's ready is a register. Ready for beat b rises only when spill
-  slot b is already free. Ready for beat 0 also needs a free entry, or fewer
-  records in use than the limit, both taken one cycle earlier. Because the
-  state behind ready and allocation is registered, an entry freed in a cycle
-  can be allocated from the next cycle.
+  slot b is already free. Ready for beat 0 also needs a free entry, fewer
+  records in use than the limit or the record credit (section 8), all taken
+  one cycle earlier. Because the state behind ready and allocation is
+  registered, an entry freed in a cycle can be allocated from the next cycle.
 * Allocation happens in the cycle after beat 0's transfer. The lowest-numbered
   free entry is allocated, in state saving with age 0. If none is free, the
   lowest-numbered free record is allocated. An allocation that ready allowed
@@ -1121,10 +1152,14 @@ M7 of the Cirque-CSU design review.
 14.6 Engines, lookup engines and cluster memory
 -----------------------------------------------
 
-* While ``core_rst_n`` is low, the engines, the lookup engines and cluster
-  memory drive no valid or ready. Hints that arrive while the core is in
-  reset are dropped without being counted as unknown.
+* The engines, the lookup engines and cluster memory may still drive valid
+  and ready until edge L+2 of section 9.1, and what completes then is
+  discarded. From edge L+3 until H they drive none. Hints that arrive while
+  the core is in reset are dropped without being counted as unknown.
 * An engine never has two parked contexts with the same tag. A context is
   parked from the transfer of its save's beat 0 until the last beat of its
   restore is taken.
-* An engine may hold its restore ready low until its own save has been taken.
+* The engine may hold restore ready low before the first beat of a restore
+  until a save of its own has been taken for that restore, one save for each
+  restore, as an engine whose resident threads are all in use must. It never
+  makes a restore wait for a second save.
