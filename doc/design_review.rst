@@ -525,34 +525,71 @@ back-pressure and stray hints are all covered.
 
 The models check ownership (every saved beat is in exactly one place, and
 free entries hold nothing), data (a restore returns the context saved under
-its tag, and a refill reads only rows that were written), order (no fetch
-reaches cluster memory ahead of its write-around, and restore beats leave in
-order) and deadlock (everything drains once new work stops). The table gives
-the sizes checked and the results of the last run of ``make model``.
+its tag, and a refill reads only rows that were written), order (requests
+leave the spill channel in issue order except for the write-around's pass
+while a restore is stalled, no fetch reaches cluster memory ahead of its
+write-around, and restore beats leave in order), the overflow limit (a
+record above the limit is taken only while a fetched context's beat 0 waits
+at the restore port) and deadlock (everything drains once new work stops).
+In the pipeline model's drain the engine may hold the first beat of a
+restore until a save has been taken since the last restore began, and it
+then offers one save. The table gives the sizes checked and the results of
+the last run of ``make model``, at commit 7b9a2d7's RTL rules.
 
-========  ========================================  =======  ====  ========
-Model     Size                                      States   Time  Result
-========  ========================================  =======  ====  ========
-messages  1 entry, 1 record, 2 tags, limit 1        312,908  16 s  no error
-pipeline  2 entries, no write-around, 2 tags        276,228  9 s   no error
-pipeline  1 entry, 1 record, 2 tags                 88,046   3 s   no error
-========  ========================================  =======  ====  ========
+========  ============================================  =========  ====  ========
+Model     Size                                          States     Time  Result
+========  ============================================  =========  ====  ========
+messages  1 entry, 1 record, 2 tags, limit 1            312,908    18 s  no error
+pipeline  2 entries, no write-around, 2 tags            232,206    9 s   no error
+pipeline  1 entry, 1 record, 2 tags, limit writable     86,172     3 s   no error
+pipeline  1 entry, 2 records, 3 tags, limit writable    1,390,266  60 s  no error
+pipeline  2 entries, 1 record, 2 tags, limit writable   608,796    21 s  no error
+========  ============================================  =========  ====  ========
 
-``model/run_models.sh --selftest`` also checks twelve broken variants of the
-models, among them the faults of R2, R3, M1, M2, M3, M6 and M7, and each
-fails with the error that it is built to show.
+``model/run_models.sh --selftest`` also checks sixteen broken variants. Among
+them are the faults of R2, R3 and M1 to M7, the spill channel in strict issue
+order and a space rule without the credit, each of which hangs when the
+engine holds a restore for its save (rows H1 and H2), a credit that outlives
+the fetched context's first beat (H3), and a pass without a stalled restore.
+Each fails with the error that it is built to show. With an engine that
+always takes its restores, the rules of a243400 pass at the collision size,
+so both hangs need the engine's permission.
 
-The models leave out the sizes below, which ran too long or would have. The
-message model at 2 entries and 3 tags passed 6 million states in 284 s
-without finishing. The message model at 1 entry with 2 records and 3 tags,
-and the pipeline model at 2 entries with 1 record and 3 tags, are left out as
-well. Selection among several entries is therefore checked only without
-write-around, and the fetch path only with one entry. The pipeline model
-leaves out the core reset, the data words, hint lanes 1 to 3 and ages above
-1, and its deadlock check is a bounded drain that allows 6 idle cycles in a
-row. The message model leaves out the other seven partitions (the arbiter is
-an arbitrary grant delay), priority and age, the restore register slice and
-the APB registers.
+The models leave out the sizes below, which ran too long. The message model
+at 2 entries and 3 tags passed 6 million states in 284 s without finishing.
+The pipeline model at 2 entries with 1 record and 3 tags passed in 388 s
+(5.8 million states), over the 300 s limit. The message model at 1 entry
+with 2 records and 3 tags is also left out, and no size has two entries with
+two records or three records, so a write-around is never seen passing two
+fetches. The pipeline model leaves out the core reset, the data words, fill
+error beats, hint lanes 1 to 3, ages above 1, and priority and age at one
+entry. It also leaves out every cycle bound, so the fetch bound of the
+Cirque-CSU interface, section 9, and a fetch passed again and again are not
+checked, and it still passes with the refill hold during the pass removed.
+Its deadlock check is a bounded drain that allows 6 idle cycles in a row.
+The message model leaves out the other seven partitions (the arbiter is an
+arbitrary grant delay), priority and age, the restore register slice, the
+APB registers and the write-around's pass, and its engine always takes
+restores.
+
+The pipeline model's writer decided the following:
+
+* a save counts for a held restore once its beat 3 is taken, and two saves
+  between restores count as one, which can only let the engine hold more
+  often,
+* a new save takes the lowest tag that the engine holds, and a hint for such
+  a tag is dropped at once, because held tags appear nowhere else in the
+  state,
+* the limit may be written with any value up to its reset value between two
+  cycles, but not while draining,
+* a raised request keeps its kind until it is granted, and a fetch takes the
+  staging buffer only while no request is raised,
+* fetched beats wait in the staging buffer until beat 3, on which the end of
+  the credit at the fetched context's first beat depends,
+* new refills are held from the time the fetch's write-around has been sent
+  rather than from its grant,
+* a context's tag returns to the engine when its entry or record is freed, so
+  a trace may save a tag again while that tag's restore is still at the port.
 
 What the models found is in rows M1 to M7 above, and the rules that their
 writer had to decide are part of the Cirque-CSU specification, section 14.

@@ -977,7 +977,10 @@ tree margin is 15 ps and its global route margin 8 ps.
 
 The rules below fix details of the protocols, the partition's pipeline and
 the registers. They include the fixes of the protocol-model findings M1 to
-M7 of the Cirque-CSU design review.
+M7 of the Cirque-CSU design review, and the write-around's pass and the
+record credit (sections 14.1 and 8), which the pipeline model checks with an
+engine that holds the first beat of a restore until a save of its own has
+been taken.
 
 14.1 Spill channel
 ------------------

@@ -8,21 +8,30 @@
 -- present ones. All inputs are free, so gaps between save beats, restore
 -- back-pressure and stray hints are all covered.
 --
--- Left out: core reset and the data words (both in the message model), the
--- top's hint and fill register stages (a fixed delay here), hint lanes 1 to 3
--- (lane 0 carries a hint in any cycle), and ages above 1, which order nothing
--- that two entries do not. A context's tag goes back to the engine when its
--- entry or record is freed, so that the engine may save it again while its
--- last beats are still on the restore side.
+-- Left out: core reset, the data words and fill error beats (all in the
+-- message model), the top's hint and fill register stages (a fixed delay
+-- here), hint lanes 1 to 3 (lane 0 carries a hint in any cycle), and ages
+-- above 1, which order nothing that two entries do not. A context's tag goes
+-- back to the engine when its entry or record is freed, so that the engine
+-- may save it again while its last beats are still on the restore side.
+-- overflow_limit may be written with any value up to its reset value between
+-- two cycles.
 --
--- It is checked at two sizes: two entries with write-around off, and one
--- entry with one record. Two entries with one record and three tags ran past
--- five minutes (more than four million states), so no size has both a
--- second entry and a record.
+-- It is checked at four sizes: two entries with write-around off, one entry
+-- with one record, one entry with two records and three tags (the smallest
+-- size at which a write-around queues behind an older fetch), and two entries
+-- with one record and two tags. With one entry, priority and age order
+-- nothing and are held at 0. Two entries with one record and three tags
+-- passed in 388 s (5.8 million states), past the five-minute limit, and is
+-- left out.
 --
 -- Deadlock and starvation: from every reachable state a run with new saves
--- stopped and a willing engine and top must drain, with no more than
--- IDLE_LIMIT cycles in a row in which nothing moves.
+-- stopped and a willing top must drain, with no more than IDLE_LIMIT cycles
+-- in a row in which nothing moves. The engine in that run takes every restore
+-- beat, except that it may hold the first beat of a restore until a save has
+-- been taken since the last restore began, and it then offers one save of a
+-- tag that it holds. Two saves between restores count as one, which can only
+-- let the engine hold more often than it may.
 
 -- ----------------------------------------------------------------------------
 -- Sizes
@@ -31,10 +40,10 @@ const
   ENTRIES  : 2;
   RECORDS  : 1;
   TAGS     : 2;
-  LIMIT    : 0;      -- overflow_limit; 1 with one entry for the record run
+  LIMIT    : 0;      -- overflow_limit after reset, the highest value written
   AGE_MAX  : 1;
   PRIO_MAX : 1;
-  CHANNEL_DEPTH : 2;
+  CHANNEL_DEPTH : RECORDS + 1;
   IDLE_LIMIT    : 6;
 
 -- ----------------------------------------------------------------------------
@@ -46,6 +55,8 @@ type
   Beat        : 0..3;
   Entry       : 0..ENTRIES-1;
   RecordIndex : 0..RECORDS-1;
+  RecordCount : 0..RECORDS;
+  LimitValue  : 0..LIMIT;
   Priority    : 0..PRIO_MAX;
   Age         : 0..AGE_MAX;
   ChannelIndex : 0..CHANNEL_DEPTH-1;
@@ -102,6 +113,7 @@ var
   save_busy      : boolean;
   save_tag       : Tag;
   save_next      : Beat;
+  restore_paid   : boolean;         -- a save taken since the last restore began
 
   -- save input and spill buffer
   save_ready     : boolean;
@@ -109,6 +121,9 @@ var
   save_entry     : Entry;
   spill          : array[Beat] of SpillSlot;
   second_owed    : boolean;
+  limit          : LimitValue;
+  fetch_credit   : boolean;
+  fetched_first  : boolean;         -- a fetched context's beat 0 not yet taken
 
   -- state table and backing store
   table          : array[Entry] of TableEntry;
@@ -136,6 +151,7 @@ var
   staging        : array[Beat] of boolean;
   staging_next   : Beat;
   slice_count    : SliceCount;
+  restore_stalled : boolean;
 
   -- write-around records, spill channel and fetch
   records        : array[RecordIndex] of WriteRecord;
@@ -174,6 +190,60 @@ begin
   return !read_valid & (forall b : Beat do !staging[b] end);
 end;
 
+function StagingIdle() : boolean;
+begin
+  return StagingEmpty() & !refill_active & !fetch_reserved;
+end;
+
+-- beat number at the restore output
+function HeadBeat() : Beat;
+begin
+  return (staging_next + 4 - slice_count) % 4;
+end;
+
+-- the engine may hold a first beat until a save has been taken for it
+function MayHold() : boolean;
+begin
+  return slice_count > 0 & HeadBeat() = 0 & !restore_paid
+       & (save_busy | exists t : Tag do home[t] end);
+end;
+
+function RecordsInUse() : RecordCount;
+var count : RecordCount;
+begin
+  count := 0;
+  for i : RecordIndex do
+    if records[i].used then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function WritePending() : boolean;
+begin
+  return exists c : ChannelIndex do
+           c < channel_count & channel[c].operation = WriteAround
+         end;
+end;
+
+function WritePosition() : ChannelIndex;
+var position : ChannelIndex;
+begin
+  position := 0;
+  for c : ChannelIndex do
+    if c < channel_count & channel[c].operation = WriteAround then
+      position := c;
+    end;
+  end;
+  return position;
+end;
+
+function FetchRequested() : boolean;
+begin
+  return fetch_reserved & !fetch_sent;
+end;
+
 function FetchWaiting() : boolean;
 begin
   return channel_count > 0 & !fetch_reserved
@@ -191,13 +261,21 @@ end;
 
 function FetchMayReserve() : boolean;
 begin
-  return FetchWaiting() & !refill_active & StagingEmpty();
+  return FetchWaiting() & !refill_active & StagingEmpty() & !spill_request;
 end;
 
+-- beat 0's space rule
 function CanAllocate() : boolean;
 begin
   return (exists e : Entry do table[e].state = Free end)
-       | (exists i : RecordIndex do !records[i].used & i < LIMIT end);
+       | RecordsInUse() < limit | fetch_credit;
+end;
+
+-- Tags that the engine holds appear nowhere else in the state, so which of
+-- them a new save takes is immaterial and the lowest is taken.
+function NextTag(t : Tag) : boolean;
+begin
+  return home[t] & forall u : Tag do u < t -> !home[u] end;
 end;
 
 function Quiescent() : boolean;
@@ -241,15 +319,16 @@ end;
 procedure ChannelPush(op : Operation; i : RecordIndex);
 begin
   assert channel_count < CHANNEL_DEPTH "spill channel overflow";
+  assert op = Fetch | !WritePending() "second write-around in the spill channel";
   channel[channel_count].operation := op;
   channel[channel_count].index := i;
   channel_count := channel_count + 1;
 end;
 
-procedure ChannelPop();
+procedure ChannelRemove(position : ChannelIndex);
 begin
   for c : ChannelIndex do
-    if c < channel_count - 1 then
+    if c >= position & c < channel_count - 1 then
       channel[c] := channel[c + 1];
     end;
   end;
@@ -315,6 +394,12 @@ var
   record_match  : array[RecordIndex] of boolean;
   next_level1   : array[Entry] of Candidate1;
   next_request  : boolean;
+  first_taken   : boolean;
+  stalled       : boolean;
+  released      : boolean;
+  pass          : boolean;
+  pass_allowed  : boolean;
+  position      : ChannelIndex;
   t             : Tag;
   r             : Beat;
   e             : Entry;
@@ -325,7 +410,16 @@ begin
 
   -- restore side
   pop := restore_ready & slice_count > 0;
+  first_taken := pop & HeadBeat() = 0;
+  stalled := !restore_ready & slice_count > 0;
   slice_room := slice_count < 2;
+  released := fill_valid & fetch_next = 3;
+
+  -- the pending write-around passes an older fetch that waits for the
+  -- staging buffer while the restore is stalled
+  pass := WritePending() & channel[0].operation = Fetch & !fetch_reserved
+        & !StagingIdle() & restore_stalled;
+  pass_allowed := !StagingIdle() & restore_stalled;
 
   -- bank users this cycle
   row_read := refill_active & !staging[refill_row]
@@ -411,7 +505,7 @@ begin
     end;
     if !to_entry then
       for i : RecordIndex do
-        if !to_record & !records[i].used & i < LIMIT then
+        if !to_record & !records[i].used then
           to_record := true;
           new_index := i;
         end;
@@ -431,9 +525,14 @@ begin
   if pop then
     slice_count := slice_count - 1;
   end;
+  restore_stalled := stalled;
+  if first_taken then
+    restore_paid := false;
+  end;
 
-  -- one beat a cycle enters the slice: the staging head, else a bypass
-  if slice_room & staging[staging_next] then
+  -- one beat a cycle enters the slice: the staging head, else a bypass, and
+  -- none while a fetch is outstanding, whose beats wait for its beat 3
+  if slice_room & staging[staging_next] & !fetch_reserved then
     slice_count := slice_count + 1;
     staging[staging_next] := false;
     staging_next := (staging_next + 1) % 4;
@@ -448,8 +547,12 @@ begin
   end;
 
   -- fill beat
+  fetched_first := fetched_first & !first_taken;
   if fill_valid then
-    Land(fetch_next, slice_room);
+    if fetch_next = 0 then
+      fetched_first := true;
+    end;
+    Land(fetch_next, false);
     if fetch_next = 3 then
       home[records[fetch_index].tag] := true;
       records[fetch_index].used := false;
@@ -532,18 +635,26 @@ begin
     end;
   end;
 
-  -- spill_grant for the head of the channel
+  -- spill_grant for the raised request
   if grant then
-    if channel[0].operation = Fetch then
-      assert fetch_reserved & !fetch_sent "fetch granted without its reservation";
+    if FetchRequested() then
+      if channel[0].operation != Fetch | channel[0].index != fetch_index then
+        error "request left the spill channel ahead of an older one";
+      end;
+      if !records[fetch_index].sent then
+        error "fetch reached cluster memory ahead of its write-around";
+      end;
       fetch_sent := true;
       fetch_next := 0;
+      ChannelRemove(0);
     else
+      assert WritePending() "write-around granted without its request";
+      position := WritePosition();
       burst_active := true;
-      burst_index := channel[0].index;
+      burst_index := channel[position].index;
       burst_next := 0;
+      ChannelRemove(position);
     end;
-    ChannelPop();
   end;
 
   -- bank grants for the next cycle
@@ -622,6 +733,9 @@ begin
     save_to_record := false;
     save_entry := new_entry;
   end;
+  -- record credit, ended by an allocation or the next first beat taken
+  fetch_credit := released
+                | (fetch_credit & !to_entry & !to_record & !first_taken);
   if to_record then
     records[new_index].used := true;
     records[new_index].tag := new_tag;
@@ -651,6 +765,7 @@ begin
       spill[beat].entry := save_entry;
     end;
     if beat = 3 then
+      restore_paid := true;
       save_busy := false;
       undefine save_tag;
       undefine save_next;
@@ -666,20 +781,37 @@ begin
     save_ready := !spill[save_next].valid;
   else
     save_ready := !spill[0].valid & CanAllocate();
+
+    -- A save may take a record above the limit only for a fetched context
+    -- whose beat 0 the engine has not yet taken.
+    if save_ready & !fetched_first & RecordsInUse() >= limit
+       & (forall e : Entry do table[e].state != Free end) then
+      error "record above the limit with no fetched context waiting";
+    end;
   end;
 
-  -- spill_request for the next cycle
-  next_request := false;
-  if channel_count > 0 & !burst_active then
-    if channel[0].operation = WriteAround then
+  -- spill_request for the next cycle; a raised request waits for its grant
+  next_request := spill_request & !grant;
+  if !next_request & channel_count > 0 & !burst_active then
+    if FetchRequested() then
+      next_request := true;
+    elsif WritePending() & (channel[0].operation = WriteAround | pass) then
       next_request := forall b : Beat do
                         spill[b].valid & spill[b].to_record
                       end;
-    else
-      next_request := fetch_reserved & !fetch_sent;
+      if next_request & channel[0].operation = Fetch & !pass_allowed then
+        error "write-around passed a fetch while no restore was stalled";
+      end;
     end;
   end;
   spill_request := next_request;
+
+  -- A hint for a tag that the engine holds can match nothing in the next
+  -- cycle, so it is dropped here and its states merge with those without one.
+  if hint_valid & home[hint_tag] then
+    hint_valid := false;
+    undefine hint_tag;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -690,8 +822,11 @@ ruleset save_valid : boolean; new_tag : Tag; new_priority : Priority;
         fill_valid : boolean do
 rule "cycle"
   !draining
-  & ((save_valid & !save_busy) -> home[new_tag])
+  & ((save_valid & !save_busy) -> NextTag(new_tag))
   & ((!save_valid | save_busy) -> (new_tag = 0 & new_priority = 0))
+  & (save_valid -> save_ready)
+  & (hint != TAGS -> (!home[hint] | (save_valid & !save_busy & hint = new_tag)))
+  & (slice_count = 0 -> restore_ready)
   & (grant -> spill_request)
   & (fill_valid -> fetch_sent)
 ==>
@@ -702,12 +837,27 @@ begin
 end;
 end;
 
+-- overflow_limit may be lowered or raised between any two cycles
+ruleset value : LimitValue do
+rule "overflow limit written"
+  !draining & value != limit
+==>
+begin
+  limit := value;
+end;
+end;
+
 -- ----------------------------------------------------------------------------
--- Drain cycles: no new save, a willing engine and top, and a hint for the
--- lowest tag that still waits for one
+-- Drain cycles: a willing top, a hint for the lowest tag that still waits for
+-- one, and an engine that takes every restore beat and starts no save, except
+-- that it may hold a first beat and offer one save until a save is taken
 -- ----------------------------------------------------------------------------
+ruleset hold : boolean; new_tag : Tag; new_priority : Priority do
 rule "drain cycle"
   draining & !Quiescent()
+  & (hold -> MayHold())
+  & ((hold & !save_busy) -> NextTag(new_tag))
+  & (!(hold & !save_busy) -> (new_tag = 0 & new_priority = 0))
 ==>
 var moved : boolean; hint : HintInput;
 begin
@@ -721,12 +871,14 @@ begin
       hint := t;
     end;
   end;
-  Cycle(save_busy, 0, 0, hint, true, spill_request, fetch_sent, moved);
+  Cycle(save_busy | hold, new_tag, new_priority, hint, !hold, spill_request,
+        fetch_sent, moved);
   if moved then
     idle_cycles := 0;
   elsif idle_cycles < IDLE_LIMIT then
     idle_cycles := idle_cycles + 1;
   end;
+end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -757,6 +909,11 @@ begin
   end;
   save_busy := false;
   save_ready := false;
+  restore_paid := false;
+  limit := LIMIT;
+  fetch_credit := false;
+  fetched_first := false;
+  restore_stalled := false;
   for b : Beat do
     ClearSpill(b);
     staging[b] := false;

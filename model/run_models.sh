@@ -114,8 +114,22 @@ check pipeline_entries "$work/pipeline_entries.m" pass
 # One entry and one record: fetches and refills on the staging buffer
 variant "$pipeline" "$work/pipeline_records.m" \
   's/^  ENTRIES  : 2;/  ENTRIES  : 1;/' \
-  's/^  LIMIT    : 0; /  LIMIT    : 1; /'
+  's/^  LIMIT    : 0; /  LIMIT    : 1; /' \
+  's/^  AGE_MAX  : 1;/  AGE_MAX  : 0;/' \
+  's/^  PRIO_MAX : 1;/  PRIO_MAX : 0;/'
 check pipeline_records "$work/pipeline_records.m" pass
+
+# One entry, two records and three tags: a write-around behind an older fetch
+variant "$work/pipeline_records.m" "$work/pipeline_collide.m" \
+  's/^  RECORDS  : 1;/  RECORDS  : 2;/' \
+  's/^  TAGS     : 2;/  TAGS     : 3;/' \
+  's/^  LIMIT    : 1; /  LIMIT    : 2; /'
+check pipeline_collide "$work/pipeline_collide.m" pass
+
+# Two entries and one record: selection beside write-arounds and fetches
+variant "$pipeline" "$work/pipeline_mixed.m" \
+  's/^  LIMIT    : 0; /  LIMIT    : 1; /'
+check pipeline_mixed "$work/pipeline_mixed.m" pass
 
 # ----------------------------------------------------------------------------
 # Broken variants
@@ -181,6 +195,39 @@ if [ "${1:-}" = --selftest ]; then
     's/^  row_read := refill_active & !staging\[refill_row\]$/  row_read := refill_active \& !staging[refill_row] \& row_written[refill_entry][refill_row]/'
   check broken_pipeline_deadlock "$work/broken_pipeline_deadlock.m" \
     "everything drains once new work stops"
+
+  # strict issue order and no record credit, the limit left at its reset
+  # value: the write-around waits behind a fetch, the fetch for the staging
+  # buffer, the engine holds that restore for its next save, and the save's
+  # beat 0 waits for the write-around's spill slot
+  variant "$work/pipeline_collide.m" "$work/broken_pipeline_order.m" \
+    's/^        & !StagingIdle() & restore_stalled;$/        \& false;/' \
+    '/^  fetch_credit := released$/{N;s/.*/  fetch_credit := false;/}' \
+    's/^  !draining & value != limit$/  false/'
+  check broken_pipeline_order "$work/broken_pipeline_order.m" \
+    "everything drains once new work stops"
+
+  # the same logic with the limit written low: the engine holds a fetched
+  # context for a save that has no entry and no record below the limit, and
+  # the refill behind it cannot read rows 2 and 3 to free its entry
+  variant "$work/pipeline_records.m" "$work/broken_pipeline_limit.m" \
+    's/^        & !StagingIdle() & restore_stalled;$/        \& false;/' \
+    '/^  fetch_credit := released$/{N;s/.*/  fetch_credit := false;/}'
+  check broken_pipeline_limit "$work/broken_pipeline_limit.m" \
+    "everything drains once new work stops"
+
+  # the record credit kept until the next allocation, also after the engine
+  # has taken the fetched context's beat 0
+  variant "$work/pipeline_records.m" "$work/broken_pipeline_credit.m" \
+    's/^                | (fetch_credit & !to_entry & !to_record & !first_taken);$/                | (fetch_credit \& !to_entry \& !to_record);/'
+  check broken_pipeline_credit "$work/broken_pipeline_credit.m" \
+    "record above the limit with no fetched context waiting"
+
+  # the write-around passes a waiting fetch with no restore stalled
+  variant "$work/pipeline_collide.m" "$work/broken_pipeline_pass.m" \
+    's/^        & !StagingIdle() & restore_stalled;$/        \& true;/'
+  check broken_pipeline_pass "$work/broken_pipeline_pass.m" \
+    "write-around passed a fetch while no restore was stalled"
 
   # the granted winner stays a candidate until it is freed
   variant "$work/pipeline_entries.m" "$work/broken_pipeline_reselect.m" \
