@@ -269,8 +269,8 @@ test: check-reference signoff-function-partition signoff-function-cluster check-
       coverage check-reset check-layout-bad bench-64
 
 # Own checks that make signoff runs after each level's signoff run
-OWN_CHECKS_PARTITION := check-scan check-scan-paths-partition check-reset check-reset-netlist check-layout-partition
-OWN_CHECKS_CLUSTER   := check-scan-cluster check-scan-paths-cluster check-layout-cluster check-flat-sta check-ir-estimate
+OWN_CHECKS_PARTITION := check-scan-final-partition check-scan-paths-partition check-reset check-reset-netlist-partition check-layout-partition
+OWN_CHECKS_CLUSTER   := check-scan-final-cluster check-scan-paths-cluster check-reset-netlist-cluster check-layout-cluster check-flat-sta check-ir-estimate
 
 # Stages after placement of the top, own checks, coverage and sign-off
 include $(sort $(wildcard mk/*.mk))

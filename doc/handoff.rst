@@ -43,11 +43,9 @@ of each.
 | ``6_final.gds``              | ``flow/LEVEL/finish.tcl``     | The layout, with the SRAMs' and, at the top, the   |
 |                              |                               | partitions' layouts merged.                        |
 +------------------------------+-------------------------------+----------------------------------------------------+
-| ``6_final.sdc``              | ``flow/LEVEL/finish.tcl``     | The constraints that the final stage timed with,   |
-|                              |                               | as the stage saved them with its database.         |
-+------------------------------+-------------------------------+----------------------------------------------------+
-| ``LEVEL_func.sdc``,          | committed, ``constraints/``,  | The SDC of each mode, as ``signoff`` reads it.     |
-| ``LEVEL_shift.sdc``          | from commit 6af86a9           |                                                    |
+| ``LEVEL_func.sdc``,          | committed, ``constraints/``,  | The SDC of each mode, as ``signoff`` reads it, and |
+| ``LEVEL_shift.sdc``          | from commit 6af86a9           | the only constraints handed off. ``make handoff``  |
+|                              |                               | fails if a copy differs from its committed file.   |
 +------------------------------+-------------------------------+----------------------------------------------------+
 
 3 What the views leave out
@@ -101,6 +99,12 @@ signoff-07's final top and SPEF, limited 2,830 input pins to 320 ps and cut
 - the mode SDCs and the manifest are not in ``build/handoff``; the mode
   SDCs are the committed ``constraints/csu_*_func.sdc`` and
   ``constraints/csu_*_shift.sdc`` of commit 679f67e.
+
+Release 1.0's ``6_final.sdc`` files are the finishing stages' session
+constraints, in which the flow's constraint reader lifts the func mode's
+case analysis on ``scan_en`` and cuts paths from it. They are not
+constraints of either mode, and the hand-off no longer carries them. Use the
+committed mode SDCs instead.
 
 The top's views rest on a top that is not signed off (SIGNOFF FAIL in
 signoff-07, ``signoff/pending``). The partition's views rest on a signed-off

@@ -20,17 +20,12 @@ check-reset:
 	grep -q "^reset_check: FAIL engine3_restore_valid " $(CHECKS_TIMING)/reset_unreset.log
 	echo "check-reset: the unreset case fails as it must"
 
-# The same testbench on netlists, read as inputs and never rebuilt here
+# The same testbench on the final netlists, read where they stand; the
+# targets are in signoff.mk
 RESET_PARTITION_NETLIST ?= $(PARTITION)/6_final.v
-RESET_CLUSTER_NETLIST   ?=
+RESET_CLUSTER_NETLIST   ?= $(CLUSTER)/6_final.v
 
-check-reset-netlist:
-	mkdir -p $(CHECKS_TIMING)
-	python3 tools/reset_check.py --level csu_partition --netlist $(RESET_PARTITION_NETLIST) \
-	  --work $(CHECKS_TIMING)/reset_partition_netlist
-	if [ -n "$(RESET_CLUSTER_NETLIST)" ]; then \
-	  python3 tools/reset_check.py --level csu_cluster --netlist $(RESET_CLUSTER_NETLIST) $(RESET_PARTITION_NETLIST) \
-	    --work $(CHECKS_TIMING)/reset_cluster_netlist; fi
+check-reset-netlist: check-reset-netlist-partition check-reset-netlist-cluster
 
 # ============================================================================
 # Flat timing

@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # signoff.mk : full sign-off of both levels and own checks
 # ----------------------------------------------------------------------------
-.PHONY: signoff signoff-partition signoff-cluster check-ir-estimate check-supply-sources
+.PHONY: signoff signoff-partition signoff-cluster check-ir-estimate check-supply-sources \
+        check-reset-netlist-partition check-reset-netlist-cluster
 
 SIGNOFF_OUT          := build/signoff
 SIGNOFF_SUMMARY      := $(SIGNOFF_OUT)/summary.txt
@@ -46,6 +47,37 @@ check-supply-sources: $(CLUSTER)/3_pdn.odb
 	  same = written == configured; \
 	  print("check-supply-sources:", "PASS" if same else "FAIL, signoff/csu_cluster.toml differs from $(CLUSTER)/3_pdn_sources.toml"); \
 	  sys.exit(0 if same else 1)'
+
+# ============================================================================
+# Four-state reset of the final netlists
+# ============================================================================
+# The reset testbench on each level's final netlist, the top's with the
+# partition's beneath it, then with partition 3's restore valid flop left
+# unreset, which must fail on the output behind it. A variable left empty
+# stops the target.
+RESET_NETLISTS := build/reset_netlists
+
+# $(1) target, $(2) level, $(3) names of the netlist variables, top first,
+# $(4) unreset case, $(5) output behind it
+define reset_netlists
+$(foreach name,RESET_NETLISTS $(3),$(if $(strip $($(name))),,$(error $(1): $(name) is empty)))
+rm -rf $(RESET_NETLISTS)/$(2)
+mkdir -p $(RESET_NETLISTS)/$(2)
+python3 tools/reset_check.py --level $(2) --netlist $(foreach name,$(3),$($(name))) --work $(RESET_NETLISTS)/$(2)/good
+if python3 tools/reset_check.py --level $(2) --netlist $(foreach name,$(3),$($(name))) --work $(RESET_NETLISTS)/$(2)/unreset \
+     --case $(4) > $(RESET_NETLISTS)/$(2)/unreset.log 2>&1; then \
+  echo "$(1): the unreset case passed"; exit 1; fi
+grep -q "^reset_check: FAIL $(5) " $(RESET_NETLISTS)/$(2)/unreset.log
+echo "$(1): the unreset case fails as it must"
+endef
+
+check-reset-netlist-partition:
+	$(call reset_netlists,$@,csu_partition,RESET_PARTITION_NETLIST, \
+	  tests/cases/reset_netlist_partition_unreset_restore_valid.json,engine_restore_valid)
+
+check-reset-netlist-cluster:
+	$(call reset_netlists,$@,csu_cluster,RESET_CLUSTER_NETLIST RESET_PARTITION_NETLIST, \
+	  tests/cases/reset_netlist_unreset_restore_valid.json,engine3_restore_valid)
 
 # ============================================================================
 # Sign-off

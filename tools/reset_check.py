@@ -12,6 +12,7 @@ import argparse
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -134,7 +135,7 @@ def prepare_netlists(paths, work):
     cells = set()
     copies = []
     for index, path in enumerate(paths):
-        if not os.path.exists(path):
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail(f"no netlist {path}")
         with open(path) as file:
             netlist = file.read()
@@ -169,6 +170,9 @@ def main():
     arguments = parser.parse_args()
 
     started = time.time()
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            fail(f"no {tool} on the path")
     os.makedirs(arguments.work, exist_ok=True)
     expected = interface_outputs(arguments.interface, arguments.level)
 
@@ -177,6 +181,8 @@ def main():
     if arguments.level == "csu_partition":
         defines.append("-DRESET_CHECK_PARTITION")
     if arguments.case:
+        if not os.path.isfile(arguments.case):
+            fail(f"no case {arguments.case}")
         with open(arguments.case) as file:
             case = json.load(file)
         target = case["unreset"]
