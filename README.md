@@ -185,7 +185,8 @@ pictures, Python 3, and rumur for the protocol models.
 The test command is `make test`, which `.ci/run` calls as `make -j 3 test`.
 It runs the reference model's scenarios,
 `signoff run --only lock,design,bench,mutants` and the coverage check at
-both levels, the four-state reset check on the RTL, the partition through
+both levels, the held-restore runs at 64 contexts per engine
+(`make bench-64`), the four-state reset check on the RTL, the partition through
 placement and scan stitching (failing on an unconstrained endpoint, an unmatched constraint, an
 illegal macro or an unconnected supply), the floorplan check with its failing
 case, the layout check's failing cases, and `signoff run --early` at both levels.
@@ -200,16 +201,17 @@ case, the layout check's failing cases, and `signoff run --early` at both levels
 | `make cluster` | top floorplan, power grid and placement |
 | `make cluster-route`, `cluster-views` | the top's scan chains, clock trees, routing, ECO, GDS and views |
 | `make clock-latencies LATENCY_SOURCE="run R at commit C"` | the partition's clock arrivals for its placement, written again from its routed build into `flow/csu_partition/clock_latencies.txt` |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, the final and each mode's SDC of both levels in `build/handoff/`, with a manifest of the commit and checksums |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and the committed SDC of each mode of both levels in `build/handoff/`, with a manifest of the commit and checksums; it fails if a handed-off SDC differs from its committed file |
 | `make -j 2 signoff` | every level to GDS, `signoff run` for the partition beside the top's build and then for the top, in every mode, and the own checks |
 | `make check-floorplan`, `check-floorplan-cluster` | floorplan and scan targets of each placed level, with a failing case |
-| `make check-scan`, `check-scan-cluster` | shift through every chain of each level, with a failing case |
+| `make check-scan-final` | shift through every chain of each level's final netlist, the one handed off, with the swapped-SI case failing (`make check-scan`, `check-scan-cluster` do the same on the stitched netlists) |
 | `make check-scan-paths` | structural proof behind the func mode's scan exceptions, at both levels, with a failing case each |
-| `make check-reset`, `check-reset-netlist` | four-state reset simulation in Icarus, on the RTL and on netlists |
+| `make check-reset`, `check-reset-netlist` | four-state reset simulation in Icarus, on the RTL and on both levels' final netlists, each with an unreset case that must fail |
 | `make check-flat-sta` | flat timing across the hierarchy in `sta` at SS and FF |
 | `make check-layout-partition`, `check-layout-cluster` | utilization, Vt mix, skew and insertion (from the partition's clock pin), RC correlation and stage margins, with failing cases (`make check-layout-bad`) |
 | `make check-ir-estimate` | static IR estimate of both grids, with a failing case |
 | `make coverage` | line and branch coverage of both levels |
+| `make bench-64` | the testbench's held-restore runs with 64 contexts per engine |
 | `make check-reference` | the Python reference model's scenarios |
 | `make model` | the protocol models and their broken variants (outside CI) |
 | `make test` | the CI set |
