@@ -9,6 +9,9 @@ time but keeps only what decides content and order: entries, records, the
 spill channel, the bank, the staging buffer and cluster memory. Restore
 back-pressure and the other partitions' arbitration are not modelled, so the
 times it gives for fetched contexts depend on MEMORY_LATENCY and are estimates.
+Without back-pressure a write-around never passes a fetch, and the record
+credit of a fetched context, which ends when its first beat is taken, is left
+out.
 """
 
 import argparse
