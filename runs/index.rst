@@ -82,6 +82,9 @@ unchecked.
    partition-20  partition  global route (stop)  +12.4     0      +10.0      0         n/a     n/a         ``signoff-10-clean-make.rst``
    partition-21  partition  signoff (partial)    +21.5     0      +7.5       0         0       n/a         ``signoff-10-clean-make.rst``
    partition-22  partition  clock tree (stop)    n/a       n/a    n/a        n/a       n/a     n/a         ``signoff-10-clean-make.rst``
+   rtl-02        partition  RTL simulation       n/a       n/a    n/a        n/a       n/a     n/a         ``rtl-02-held-restore.rst``
+   signoff-11    partition  signoff PASS         +17.6     0      +4.5       0         0       5,294       ``signoff-11-clean-make.rst``
+   signoff-11    top        signoff (fail)       -356.8    -831   +5.2       0         0       4,742       ``signoff-11-clean-make.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:
@@ -91,6 +94,8 @@ Notes on the table:
   repair, since they were stopped during it; cluster-24 and signoff-09
   give them after the stage's last repair round, on which it stopped;
   signoff-10's top gives them at the end of its global route stage.
+  signoff-11's top fails only on a pending row that its partition's pass
+  left empty, with slack, clocks and electrical open.
   partition-21 is partition-20's neighbour in name only: it is signoff-10's
   routed partition taken through the ECO stage of e717796, and its sign-off
   ran the routing, slack, clocks and electrical items alone.
@@ -219,6 +224,9 @@ RTL freeze
 The RTL is frozen at commit 5b0619f, the last change that the runs called
 for (the request queue's credit register, from flat timing of the top).
 Coverage runs in CI from that commit on, and a later RTL change needs a
-reason from a report, a review or a failing test. One change has followed,
-in the request queue at commit 3dbf865, for cluster-15's setup miss from
-``cluster_request_ready`` (run rtl-01, review L2).
+reason from a report, a review or a failing test. Two changes have
+followed: one in the request queue at commit 3dbf865, for cluster-15's setup miss from
+``cluster_request_ready`` (run rtl-01, review L2), and one in the
+partition's spill channel and save port at commits fb56778 and 7b9a2d7, for
+two testbench cases in which an engine that holds each restore for its own
+save hung the partition (run rtl-02, review H1 to H3).

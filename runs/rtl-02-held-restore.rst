@@ -55,8 +55,8 @@ fb56778::
   taken at once, engine 1: beat 0 of save S taken at +2 from its offer, 368
   cycles after R0's last beat, with no fetched context at the port
 
-The partition grows by three flops (30,512 cells synthesized against
-30,506 in signoff-10).
+The partition grows by three flops and their gates (30,518 cells in
+signoff's synthesized count against 30,506 in signoff-10).
 
 Checks run
 ----------
