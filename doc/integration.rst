@@ -240,10 +240,12 @@ reset is low. The table gives the rule of each domain.
 +==================+================+==========================================================================+
 | ``core_rst_n``   | ``core_clk``   | Resets the whole core domain of the cluster. The engines, the lookup     |
 |                  |                | engines and cluster memory's records for this cluster must be reset with |
-|                  |                | it, and they must drive no valid or ready while it is low. It must be    |
-|                  |                | held low for at least 4 ``core_clk`` cycles, so that the first edge that |
-|                  |                | samples it high is 4 or more edges after the first that samples it low.  |
-|                  |                | A shorter pulse is outside the specification.                            |
+|                  |                | it. They may still drive valid and ready until edge L+2, and what        |
+|                  |                | completes then is discarded. From edge L+3 until H they drive none       |
+|                  |                | (edges L and H of section 5.2). It must be held low for at least 4       |
+|                  |                | ``core_clk`` cycles, so that the first edge that samples it high is 4 or |
+|                  |                | more edges after the first that samples it low. A shorter pulse is       |
+|                  |                | outside the specification.                                               |
 +------------------+----------------+--------------------------------------------------------------------------+
 | ``apb_presetn``  | ``apb_pclk``   | Resets the APB registers alone. The core domain keeps running. The       |
 |                  |                | specification sets no minimum width. The testbench holds it low for 4 to |
@@ -293,8 +295,12 @@ logic behind it is in reset. The table gives each port's behaviour
 +----------------------------+---------------------------------------------+----------------------------------------------+
 | ``apb_*``                  | Stays accessible. A read of a core-snapshot | STATE.core_active rises once the core has    |
 |                            | register completes with ``apb_pslverr`` and | seen both APB-side requests low, and the     |
-|                            | zero data.                                  | configuration handshake then sends the held  |
-|                            |                                             | OVERFLOW_LIMIT.                              |
+|                            | zero data while STATE.core_active is 0, and | configuration handshake then sends the held  |
+|                            | so does one whose request is still high     | OVERFLOW_LIMIT. A read whose request is      |
+|                            | after the reset. A read that the reset      | raised only after the reset completes        |
+|                            | interrupts fails so or, if the APB side had | normally, with data captured after it.       |
+|                            | already taken the word, returns the data    |                                              |
+|                            | captured before the reset.                  |                                              |
 +----------------------------+---------------------------------------------+----------------------------------------------+
 
 Transfers at edges up to L+2 complete as usual, and the reset discards their

@@ -766,9 +766,11 @@ bank, key or resource.
 | Configuration write during a core  | STATE.config_busy stays 1, and the value is sent once STATE.core_active    |
 | reset                              | has risen after the reset.                                                 |
 +------------------------------------+----------------------------------------------------------------------------+
-| Snapshot read and a core reset     | A read that the reset interrupts, or whose request is still high after the |
-|                                    | reset, completes with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 (section  |
-|                                    | 12.1).                                                                     |
+| Snapshot read and a core reset     | A read while STATE.core_active is 0, or whose request is still high after  |
+|                                    | the reset, completes with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. A    |
+|                                    | read that the reset interrupts fails so or, if the APB side had already    |
+|                                    | taken the word, returns the data captured before the reset. A read whose   |
+|                                    | request is raised only after the reset completes normally (section 12.1).  |
 +------------------------------------+----------------------------------------------------------------------------+
 
 11 Back-pressure

@@ -521,7 +521,7 @@ A core reset alone has these effects:
 * the ready and valid outputs of the core domain are held low, and no port
   accepts a transfer while the logic behind it is in reset,
 * APB registers stay accessible, and a read of a core-snapshot register
-  during the reset completes with ``apb_pslverr`` and zero data.
+  follows the rules of section 14.5.
 
 What the engines, the lookup engines and cluster memory must do during the
 reset is given in section 14.6.
@@ -1131,11 +1131,13 @@ been taken.
   read's acknowledge is still high.
 * After a core reset the core answers no handshake until it has seen both
   APB-side requests low, and STATE.core_active rises only then.
-* A snapshot read while the core domain is in reset, or one that the core's
-  reset interrupts, completes with ``apb_pslverr`` and zero data rather than
-  hanging. So does a read whose request is still high after a core reset. A
-  read that finds the core inactive fails even if an acknowledge arrives in
-  the same cycle.
+* A snapshot read while STATE.core_active is 0, or one whose request is
+  still high after a core reset, completes with ``apb_pslverr`` and zero data
+  rather than hanging. A read that the core's reset interrupts fails so or,
+  if the APB side had already taken the word, returns the data captured
+  before the reset. A read whose request is raised only after the reset
+  completes normally, with data captured after it. A read that finds the
+  core inactive fails even if an acknowledge arrives in the same cycle.
 * An access to an unmapped offset, including any offset whose bits [1:0] are
   not 0, or a write to a read-only register, completes at once with
   ``apb_pslverr``.
