@@ -54,8 +54,12 @@ proc mend_hold {{limit 200} {min_setup 80}} {
 # (u_hint_match/net3381), 334 ps at the loads on the extracted wires,
 # against under 320 on its estimate; cluster 15 kept 9 such pins at SS.
 # The loads of each such net are split, across their longer spread, into
-# groups of at most group_size, and each group gets a BUFx4 at its centre.
-# Clock nets are left to the tree. Returns the number of buffers inserted.
+# groups of at most group_size, and each group gets a BUFx4 at the point of
+# its box nearest the driver. At the box's centre, the buffer of a group
+# that spread away from the driver drove its nearer loads back over the
+# wire that fed it (slew_mend_4519192 at x = 470 um for a load at 423 um
+# and a driver at 386 um, signoff-11). Clock nets are left to the tree.
+# Returns the number of buffers inserted.
 proc mend_slew {{group_size 8}} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
@@ -82,17 +86,29 @@ proc mend_slew {{group_size 8}} {
       continue
     }
     set loads {}
+    set driver_x ""
     foreach iterm [$db_net getITerms] {
+      lassign [$iterm getAvgXY] found x y
       if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
         lappend loads [list [$iterm getName] $x $y]
+      } elseif {[$iterm isOutputSignal]} {
+        lassign [list $x $y] driver_x driver_y
       }
+    }
+    foreach bterm [$db_net getBTerms] {
+      set box [$bterm getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     foreach group [split_loads $loads $group_size] {
       set xs [lmap load $group {lindex $load 1}]
       set ys [lmap load $group {lindex $load 2}]
-      set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
-      set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+      if {$driver_x eq ""} {
+        set driver_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set driver_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      }
+      set cx [expr {max([tcl::mathfunc::min {*}$xs], min($driver_x, [tcl::mathfunc::max {*}$xs])) / double($dbu)}]
+      set cy [expr {max([tcl::mathfunc::min {*}$ys], min($driver_y, [tcl::mathfunc::max {*}$ys])) / double($dbu)}]
       set pins [get_pins [lmap load $group {string map {: /} [lindex $load 0]}]]
       insert_buffer -buffer_cell $buffer -net [get_nets $name] -load_pins $pins \
         -location [list $cx $cy] -buffer_name slew_mend_$count -net_name slew_mend_net_$count

@@ -149,7 +149,7 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # Nets over the slew limit on the extracted wires get their buffers
   # first, while the extraction is still what the timer reads.
   if {$electrical > 0} {
-    utl::info FLW 546 "[mend_slew] buffers put at the loads of nets over the slew limit"
+    utl::info FLW 546 "[mend_slew] buffers put on nets over the slew limit"
     repair_design
   }
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose

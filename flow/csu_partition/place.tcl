@@ -51,8 +51,24 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 40 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
-# Setup only. Hold is repaired once the clock tree is built.
+# Setup only, at the slow corner that binds it.
 repair_timing -setup -verbose
+
+# Input hold
+# Each input's minimum budget is -25 ps from the reference register, and at
+# FF the tree launches that register early and captures a port register
+# late, 40.6 ps apart in signoff-11 (149.4 and 190.0 ps at
+# move_data[225]). Every input path therefore needs about 55 ps of hold
+# delay at FF, which costs three times as much at SS. Left to the tree's
+# repair, three HB4 cells put 340 ps at SS on each engine_save_data path,
+# and the 54 such endpoints among the 200 worst read 365 ps worse extracted
+# than here. The input paths take their hold cells now, on the ideal
+# latencies with a margin for that spread, so that placement sees them.
+# Paths that a register or an SRAM launches wait for the tree.
+set launched [concat [all_registers -clock_pins] [get_pins -hierarchical */u_ram/clk]]
+set_false_path -hold -from $launched
+repair_hold [setting INPUT_HOLD_MARGIN 40]
+unset_path_exceptions -hold -from $launched
 
 # ----------------------------------------------------------------------------
 # Detailed placement
