@@ -73,6 +73,70 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 30 \
   -repair_clock_nets
 
+# A register that the tree builder leaves on a branch net, beside the
+# buffers of the level below, goes to the nearest leaf under that branch.
+# The router takes any clock net with a register on it for a leaf and keeps
+# it off the clock layers, so the whole branch is routed on M2 and M3 (in
+# signoff-11 clknet_1_0__leaf_u_request_queue/port_clock, 94 um on M2 and
+# M3 under 15 leaf buffers, gave its one register 62.9 ps of clock slew at
+# TT against the 60 ps limit). Clock gates stay where they are. Returns the
+# number moved.
+proc lower_branch_registers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+          && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]
+          && ![string match clkbuf_* [$inst getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] == 0 || [llength [tree_buffers $net]] == 0} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set target $net
+      while {[llength [set buffers [tree_buffers $target]]] > 0} {
+        set nearest ""
+        foreach buffer $buffers {
+          lassign [$buffer getLocation] buffer_x buffer_y
+          set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+          if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $buffer
+            set nearest_distance $distance
+          }
+        }
+        set target [[$nearest findITerm Y] getNet]
+      }
+      $iterm disconnect
+      $iterm connect $target
+      utl::info FLW 317 "[[$iterm getInst] getName] moved from branch [$net getName] to leaf [$target getName]"
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Tree buffers that a clock net drives
+proc tree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  return $buffers
+}
+
+utl::info FLW 318 "[lower_branch_registers] registers moved from branch nets to leaves"
+
 # Clusters along the spine still span up to 163 um, and the farthest
 # register of one such leaf read 122 ps of clock slew at TT once routed
 # (cluster 14), against the 60 ps limit. The strays' buffers stand beside
@@ -217,26 +281,29 @@ set net [clock_buffer partition_clock_trunk_1 $trunk_master \
   [between $root_x $middle_x 0.67] $spine_middle $net]
 set middle_net [clock_buffer partition_clock_middle $trunk_master $middle_x $spine_middle $net]
 
-# Column 3's branch wire must pass the notch, and it runs north over
-# partition 3 on M6 and M7, which made column 3's pins 30 to 37 ps later
-# than the others' once routed (cluster-15, cluster-17). Column 3 therefore
-# has a branch buffer of its own, and the other branches wait one delay
-# cell, which cut the spread at global route from 32.7 to 24.4 ps.
+# Column 3's pins lie beyond the notch, one above it and one below, and
+# each has a branch buffer of its own at the notch's west face in its half
+# of the spine. One net to both made the router's tree cross the notch,
+# which is blocked on every layer, and go round over partitions 3 and 7
+# instead (signoff-11: 364 um of M5 to M7, 68.4 ps at SS to leaf 3 and
+# 37.9 ps to leaf 7, so partition 3's pin came 35 ps after partition 7's).
+# Both hang on the east delay cell's net, as column 2's branch does.
 set delay_master [setting CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L]
+set beside_notch [expr {$::half_height * 3 / 2}]
 foreach side {west east} branch_x [list $west_x $east_x] columns {{0 1} {2 3}} {
   set net [clock_buffer partition_clock_${side}_0 $trunk_master \
     [between $middle_x $branch_x 0.5] $spine_middle $middle_net]
-  if {$side eq "east"} {
-    set column_3_net [clock_buffer partition_clock_column_3 $trunk_master \
-      $branch_x [expr {$spine_middle + 2 * $row}] $net]
-  }
-  set net [clock_buffer partition_clock_${side}_delay $delay_master \
+  set delay_net [clock_buffer partition_clock_${side}_delay $delay_master \
     $branch_x [expr {$spine_middle - 2 * $row}] $net]
-  set branch_net [clock_buffer partition_clock_${side} $trunk_master $branch_x $spine_middle $net]
+  set branch_net [clock_buffer partition_clock_${side} $trunk_master $branch_x $spine_middle $delay_net]
   foreach column $columns {
-    set feed [expr {$column == 3 ? $column_3_net : $branch_net}]
     foreach index [list $column [expr {$column + 4}]] {
       lassign [dict get $pins $index] x y iterm
+      set feed $branch_net
+      if {$column == 3} {
+        set half_y [expr {$index < 4 ? $spine_middle + $beside_notch : $spine_middle - $beside_notch}]
+        set feed [clock_buffer partition_clock_column_$index $trunk_master $branch_x $half_y $delay_net]
+      }
       if {$index < 4} {
         set leaf_y [expr {$y - 4 * $row}]
       } else {

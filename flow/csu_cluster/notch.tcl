@@ -57,6 +57,7 @@ proc lane_at {y} {
 # sides or any other cell to the notch's face.
 proc clear_notch_sides {} {
   set block [ord::get_db_block]
+  pull_repeaters_onto_nets
   set keepouts {}
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
@@ -122,6 +123,102 @@ proc clear_notch_sides {} {
     }
   }
   utl::info FLW 423 "$moved cells moved off the spine beside the notch to its face, $laned into the repeater lanes"
+}
+
+# Repeaters off their nets
+# A repeater that stands outside the box of its driver and loads sends its
+# net out and back. Two causes made such repeaters, both on column 3's
+# nets to the east partitions. A repair buffer beside the notch whose only
+# load lay west of the face went into the lane at its own x (place12694 at
+# x = 517 um, driving notch_lower_10714725 at 388 um). Repair's long-wire
+# buffers over partitions 3 and 7 went to the face at the die's edge
+# (wire18805 at y = 270.8 um for a pin at 162.3 um). In signoff-11, 8 nets
+# ran more than 100 um further than their pins after placement and 36 after
+# the ECO, whose buffers followed them: -356.8 ps on fill_data[150]. Each
+# placed repeater more than 5 um outside its box goes to the box's nearest
+# point before legalization. Repeaters are taken in the order of their
+# depth behind the first driver that is not a repeater, so that a chain is
+# straightened from its driver: pulled the other way, notch_lower_10714725
+# followed place12694 to x = 517 um. Clock nets are left to the trees.
+proc pull_repeaters_onto_nets {} {
+  set block [ord::get_db_block]
+  set tolerance [ord::microns_to_dbu 5.0]
+  set repeaters {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [string match CORE* [[$inst getMaster] getType]]
+        && [is_repeater $inst]} {
+      lappend repeaters [list [repeater_depth $inst] $inst]
+    }
+  }
+  set pulled 0
+  foreach entry [lsort -integer -index 0 $repeaters] {
+    set inst [lindex $entry 1]
+    set xs {}
+    set ys {}
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      # The input's driver and the output's loads
+      set input [$iterm isInputSignal]
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && ($input ? [$other isOutputSignal] : [$other isInputSignal])} {
+          lassign [$other getAvgXY] found x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq ($input ? "INPUT" : "OUTPUT")} {
+          set pin [$bterm getBBox]
+          lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+          lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        }
+      }
+    }
+    if {$clock || [llength $xs] < 2} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set to_x [expr {max([tcl::mathfunc::min {*}$xs], min($x, [tcl::mathfunc::max {*}$xs]))}]
+    set to_y [expr {max([tcl::mathfunc::min {*}$ys], min($y, [tcl::mathfunc::max {*}$ys]))}]
+    if {abs($to_x - $x) + abs($to_y - $y) > $tolerance} {
+      $inst setLocation [expr {$to_x - [$box getDX] / 2}] [expr {$to_y - [$box getDY] / 2}]
+      incr pulled
+    }
+  }
+  utl::info FLW 425 "$pulled repeaters moved onto the box of their driver and loads"
+}
+
+# Repeaters between a repeater and the first driver before it that is not
+# one, up to 16
+proc repeater_depth {inst} {
+  set depth 0
+  while {$depth < 16} {
+    set driver ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+      }
+    }
+    if {$driver eq "" || ![is_repeater $driver]} {
+      break
+    }
+    set inst $driver
+    incr depth
+  }
+  return $depth
 }
 
 # A cell whose outputs have loads and all of them lie west of the notch's
