@@ -283,18 +283,22 @@ set middle_net [clock_buffer partition_clock_middle $trunk_master $middle_x $spi
 
 # Column 3's pins lie beyond the notch, one above it and one below, and
 # each has a branch buffer of its own at the notch's west face in its half
-# of the spine. One net to both made the router's tree cross the notch,
-# which is blocked on every layer, and go round over partitions 3 and 7
-# instead (signoff-11: 364 um of M5 to M7, 68.4 ps at SS to leaf 3 and
-# 37.9 ps to leaf 7, so partition 3's pin came 35 ps after partition 7's).
-# Both hang on the east delay cell's net, as column 2's branch does.
+# of the spine. One net to both went round over partitions 3 and 7
+# (signoff-11: 364 um of M5 to M7, 68.4 ps at SS to leaf 3 and 37.9 ps to
+# leaf 7), so partition 3's pin came 35 ps after partition 7's. Each net on
+# its own still goes round, since the fill buses fill the half-spines: at
+# the trial's global route, 31.5 and 39.6 ps of wire to leaves 3 and 7
+# against 15.6 ps on column 2's branch, and pins 3 and 7 at 382.0 and 392.4
+# ps against 355.8 to 361.1 with the east delay cell ahead of them. The two
+# buffers therefore hang on the east branch's first net, ahead of the delay
+# cell, whose 49.3 ps pays for the detour.
 set delay_master [setting CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L]
 set beside_notch [expr {$::half_height * 3 / 2}]
 foreach side {west east} branch_x [list $west_x $east_x] columns {{0 1} {2 3}} {
-  set net [clock_buffer partition_clock_${side}_0 $trunk_master \
+  set first_net [clock_buffer partition_clock_${side}_0 $trunk_master \
     [between $middle_x $branch_x 0.5] $spine_middle $middle_net]
   set delay_net [clock_buffer partition_clock_${side}_delay $delay_master \
-    $branch_x [expr {$spine_middle - 2 * $row}] $net]
+    $branch_x [expr {$spine_middle - 2 * $row}] $first_net]
   set branch_net [clock_buffer partition_clock_${side} $trunk_master $branch_x $spine_middle $delay_net]
   foreach column $columns {
     foreach index [list $column [expr {$column + 4}]] {
@@ -302,7 +306,7 @@ foreach side {west east} branch_x [list $west_x $east_x] columns {{0 1} {2 3}} {
       set feed $branch_net
       if {$column == 3} {
         set half_y [expr {$index < 4 ? $spine_middle + $beside_notch : $spine_middle - $beside_notch}]
-        set feed [clock_buffer partition_clock_column_$index $trunk_master $branch_x $half_y $delay_net]
+        set feed [clock_buffer partition_clock_column_$index $trunk_master $branch_x $half_y $first_net]
       }
       if {$index < 4} {
         set leaf_y [expr {$y - 4 * $row}]
