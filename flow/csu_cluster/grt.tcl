@@ -92,6 +92,15 @@ for {set round 1} {$round <= 2} {incr round} {
 
   repair_timing -setup -verbose
   repair_hold $hold_margin
+
+  # Where setup leaves no room for the margin (RSZ-0064), the same round
+  # repairs what is left to zero, and the ECO repairs the drift after
+  # routing. In signoff-12, cluster_request_ready's paths into
+  # read_pointer[0] and write_pointer[0] and [1] ended both rounds at -5.4
+  # to -3.5 ps at FF with 41.6 to 79.1 ps of setup, and the stage stopped.
+  if {[sta::worst_slack -min] < 0} {
+    repair_hold 0
+  }
   legalize_repairs
 
   global_route -end_incremental -congestion_report_file $congestion_report \
