@@ -70,6 +70,50 @@ proc legalize_repairs {} {
   detailed_placement -max_displacement {150 60}
 }
 
+# Hold that repair leaves
+# At signoff-12's global route, repair left cluster_request_ready's paths
+# into read_pointer[0] and write_pointer[0] and [1] at -5.4 to -3.5 ps at
+# FF with 41.6 to 79.1 ps of setup (RSZ-0064), and the stage stopped on
+# its hold gate. A scratch repair of that database at a margin of 0 did no
+# better (RSZ-0066). Each endpoint still short gets the smallest of a
+# BUFx2 and the HB cells at its pin that meets hold and keeps setup met, a
+# BUFx2 there gave +6.1 to +8.2 ps. Endpoints with under 40 ps of setup,
+# about what a BUFx2 and its wire cost at SS, are left.
+proc mend_short_hold {} {
+  set cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set paths [sta::find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
+  set names [lmap path $paths {get_full_name [$path pin]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach name $names {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_min] >= 0 || [get_property $pin slack_max] < 40} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set inst [insert_buffer -buffer_cell [lindex [get_lib_cells [lindex $cells 0]] 0] \
+      -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_short_$count -net_name hold_short_net_$count]
+    set kept [lindex $cells 0]
+    foreach cell [lrange $cells 1 end] {
+      if {[get_property $pin slack_min] >= 0} {
+        break
+      }
+      replace_cell $inst [lindex [get_lib_cells $cell] 0]
+      if {[get_property $pin slack_max] < 0} {
+        replace_cell $inst [lindex [get_lib_cells $kept] 0]
+        break
+      }
+      set kept $cell
+    }
+    utl::info FLW 533 [format "%s: %s, hold %.1f ps, setup %.1f ps" $name $kept \
+      [get_property $pin slack_min] [get_property $pin slack_max]]
+    incr count
+  }
+  return $count
+}
+
 # Each round reroutes the nets that repair and legalization touched, which
 # moves hold at FF by a few ps, so a round that ends short is repeated once.
 # A third round's incremental route stopped on an edge usage of 65,535
@@ -92,14 +136,8 @@ for {set round 1} {$round <= 2} {incr round} {
 
   repair_timing -setup -verbose
   repair_hold $hold_margin
-
-  # Where setup leaves no room for the margin (RSZ-0064), the same round
-  # repairs what is left to zero, and the ECO repairs the drift after
-  # routing. In signoff-12, cluster_request_ready's paths into
-  # read_pointer[0] and write_pointer[0] and [1] ended both rounds at -5.4
-  # to -3.5 ps at FF with 41.6 to 79.1 ps of setup, and the stage stopped.
   if {[sta::worst_slack -min] < 0} {
-    repair_hold 0
+    utl::info FLW 534 "[mend_short_hold] endpoints given a buffer for the hold that repair left"
   }
   legalize_repairs
 
