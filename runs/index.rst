@@ -85,6 +85,11 @@ unchecked.
    rtl-02        partition  RTL simulation       n/a       n/a    n/a        n/a       n/a     n/a         ``rtl-02-held-restore.rst``
    signoff-11    partition  signoff PASS         +17.6     0      +4.5       0         0       5,294       ``signoff-11-clean-make.rst``
    signoff-11    top        signoff (fail)       -356.8    -831   +5.2       0         0       4,742       ``signoff-11-clean-make.rst``
+   partition-23  partition  placement            +91.3     0      n/a        n/a       n/a     n/a         ``signoff-12-layout-mends.rst``
+   cluster-28    top        global route         -0.7      -1     +3.6       0         n/a     n/a         ``signoff-12-layout-mends.rst``
+   cluster-29    top        global route         +1.5      0      +2.9       0         n/a     n/a         ``signoff-12-layout-mends.rst``
+   signoff-12    partition  signoff PASS         +16.7     0      +5.4       0         0       5,293       ``signoff-12-layout-mends.rst``
+   signoff-12    top        signoff (open)       -45.0     -252   +5.1       0         0       4,872       ``signoff-12-layout-mends.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:

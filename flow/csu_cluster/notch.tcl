@@ -132,9 +132,10 @@ proc clear_notch_sides {} {
 # load lay west of the face went into the lane at its own x (place12694 at
 # x = 517 um, driving notch_lower_10714725 at 388 um). Repair's long-wire
 # buffers over partitions 3 and 7 went to the face at the die's edge
-# (wire18805 at y = 270.8 um for a pin at 162.3 um). In signoff-11, 8 nets
-# ran more than 100 um further than their pins after placement and 36 after
-# the ECO, whose buffers followed them: -356.8 ps on fill_data[150]. Each
+# (wire18805 at y = 270.8 um for a pin at 162.3 um). In signoff-11, 10
+# connections ran more than 100 um longer than the straight distance from
+# their driver after placement and 36 after the ECO, whose buffers followed
+# them: -356.8 ps on fill_data[150]. Each
 # placed repeater more than 5 um outside its box goes to the box's nearest
 # point before legalization. Repeaters are taken in the order of their
 # depth behind the first driver that is not a repeater, so that a chain is

@@ -10,60 +10,61 @@ wakeup selection, a bank scheduler and the half-context refill scheme. The
 top routes lookup hints from four lookup engines, arbitrates spills to
 cluster memory and holds the APB registers.
 
-The figures below come from run signoff-11, one build from an empty
-`build/` in a fresh clone: `make partition-views` and `make cluster-route`
-at commits 7b9a2d7 and 474d1ff, then `make -j 2 signoff` at commit 7761c72, with no
-stage input changed between the two (`runs/signoff-11-clean-make.rst`).
-Figures on paths through an SRAM rest on its typical-only timing view and
-are estimates.
+The figures below come from run signoff-12: a fresh clone whose `build/`
+held signoff-11's clean build as the stage cache, `make partition-views` at
+commit 9961b21, then `make -j 2 signoff` at commit d6d557b. Make redid the
+partition from placement and the top from placement, and kept signoff-11's
+synthesis, floorplans and power grids, whose inputs had not changed
+(`runs/signoff-12-layout-mends.rst`). Since d6d557b the flow has changed
+only in a comment of `flow/csu_cluster/notch.tcl`. Figures on paths through
+an SRAM rest on its typical-only timing view and are estimates.
 
 **The partition is signed off**: SIGNOFF PASS, 27 items passed. **The top is
-not signed off**: SIGNOFF FAIL, 24 items passed, with slack, clocks and
-electrical open. It also failed on a pending row that the partition's pass
-left empty (`csu_cluster:levels`); with the row taken out, `signoff run
---only levels,clocks` on the same databases passed levels and left clocks
-open, and the whole run was not repeated. The top's setup misses by 356.8 ps
-at SS on a path that the ECO's slew buffers send three times across the
-130 um between column 3 and partition 7.
-Every miss is listed in `signoff/pending` with its figure. Release 1.0 is
-commit 679f67e, judged by run signoff-07 (`runs/signoff-07-release.rst`), and
-earlier runs are listed in `runs/index.rst`.
+not signed off**: SIGNOFF OPEN, 25 items passed, with slack, clocks and
+electrical open under their pending rows. The top's setup misses by 45.0 ps
+at SS on partition 3's spill outputs into column 3's stage, its port skew by
+4.3 ps at TT and 10.9 ps at FF on one reset register, and its layout check on
+the partitions' residual skew (the east columns up to +39.1 ps against
+25 ps). Every miss is listed in `signoff/pending` with its figure. Release
+1.0 is commit 679f67e, judged by run signoff-07
+(`runs/signoff-07-release.rst`), and earlier runs are listed in
+`runs/index.rst`.
 
-![Partition as routed, run signoff-11](runs/partition-route.png)
+![Partition as routed, run signoff-12](runs/partition-route.png)
 
-![Top as routed, run signoff-11; the notch is the dark band at the east edge](runs/cluster-route.png)
+![Top as routed, run signoff-12; the notch is the dark band at the east edge](runs/cluster-route.png)
 
 ## Targets and results
 
-Each row gives the specification's target against run signoff-11's figure.
+Each row gives the specification's target against run signoff-12's figure.
 
-| Target | Specification | Signoff-11 | Source |
+| Target | Specification | Signoff-12 | Source |
 |---|---|---|---|
 | Swap rate, slowest engine | at most 8 cycles a swap | 8.00 | `signoff` bench, both levels |
 | Hint to last refill beat | at most 14 cycles uncontended | 14 | `signoff` bench |
 | An engine that holds each restore for its own save | no hang, at 32 and 64 contexts | both cases restored within their bounds | bench runs write_around_past_fetch, limit_below_records; `make bench-64` |
-| Line and branch coverage | at least 90% | partition 100% and 99.3% | `signoff` coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18; top passes, with 3 survivors listed | `signoff` mutants |
+| Line and branch coverage | at least 90% | 100% and 99.3% | `signoff` coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18; top 28 and 19, with the survivors listed | `signoff` mutants |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 items passed | `signoff run` |
-| Partition setup at SS, hold at FF | met | +17.6 ps, +4.5 ps | `signoff` slack |
-| Partition slew, clock edge at TT, port skew at SS | 320 ps, 60 ps, 55.6 ps | none over; 42.0 ps; 24.4 ps | `signoff` electrical, clocks |
+| Partition setup at SS, hold at FF | met | +16.7 ps, +5.4 ps | `signoff` slack |
+| Partition slew, clock edge at TT, port skew at SS | 320 ps, 60 ps, 55.6 ps | none over; 38.2 ps; 24.8 ps | `signoff` electrical, clocks |
 | Partition IR drop | 0.4% | 0.33% | `signoff` ir |
-| Partition size | about 27,000 cells, 53% at the start | 30,518 synthesized at 32 contexts, 34,454 placed; 58.3% routed | `signoff` size, `check-layout-partition` |
-| Partition insertion at SS | 250 ps | 221.5 ps from the clock pin | `check-layout-partition` |
-| Partition stage margins | within 40 ps | placement 95.4 ps (missed), clock tree 37.5, global route 11.9 | `check-layout-partition` |
-| Partition layer RC before routing | within 5% | every layer and the clock wire within 4.0% | `check-layout-partition` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 items passed; open: slack, clocks, electrical; failed: a stale pending row (levels) | `signoff run` |
-| Top setup at SS, hold at FF | met | -356.8 ps (8 endpoints, u_return_path/gen_column[3].data[150] to u_partition_7/fill_data[150], missed; -24.9 ps before the ECO); hold +5.2 ps | `signoff` slack |
-| Top slew at every corner | at most 320 ps | 107 pins over at SS, worst 838.1 ps at an ECO mend buffer (missed) | `signoff` electrical |
-| Top clock edge at TT, port skew at SS | 60 ps, 55.6 ps | 62.9 ps at one request-queue register (missed); 41.6 ps | `signoff` clocks |
-| Top IR drop | 1.6% | VDD 1.23%, VSS 1.20% | `signoff` ir |
-| Top size | about 15,500 own cells; about 231,000 placed with the 32 SRAMs | 18,496 synthesized, 30,616 placed; 242,212 with the partitions | `signoff` size |
-| Top layout check | utilization bounds, RC within 5%, margins within 40 ps, residual skew 25 ps | utilization 75.9% (bounds 74.5% to 77.2%), every layer within 2.4%; margins 217.2, 62.3 and 50.6 ps and partition 3 at +37.9 ps (missed) | `check-layout-cluster` |
-| Flat timing across the hierarchy | met at SS and FF | SS setup -356.4 ps, FF hold -12.0 ps on one endpoint (missed) | `check-flat-sta` |
+| Partition size | about 27,000 cells, 53% at the start | 30,518 synthesized at 32 contexts, 34,453 placed; 58.3% routed | `signoff` size, `check-layout-partition` |
+| Partition insertion at SS | 250 ps | 222.5 ps from the clock pin | `check-layout-partition` |
+| Partition stage margins | within 40 ps | placement 28.9 ps, clock tree 30.5, global route 9.8 | `check-layout-partition` |
+| Partition layer RC before routing | within 5% | every layer and the clock wire within 3.9% | `check-layout-partition` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 items passed; open: slack, clocks, electrical | `signoff run` |
+| Top setup at SS, hold at FF | met | -45.0 ps (24 endpoints, u_partition_3/spill_data[25] into column 3's stage, missed); hold +5.1 ps | `signoff` slack |
+| Top slew at every corner | at most 320 ps | 111 pins over at SS, worst 771.2 ps at an ECO mend buffer (missed) | `signoff` electrical |
+| Top clock edge at TT, port skew | 60 ps, 55.6 ps | 49.9 ps; 55.2 ps at SS, 59.9 ps at TT and 66.5 ps at FF at u_reset_pipeline/reset_first (missed) | `signoff` clocks |
+| Top IR drop | 1.6% | VDD 1.27%, VSS 1.25% | `signoff` ir |
+| Top size | about 15,500 own cells; about 231,000 placed with the 32 SRAMs | 18,496 synthesized, 31,764 placed; 242,212 with the partitions | `signoff` size |
+| Top layout check | utilization bounds, RC within 5%, margins within 40 ps, residual skew 25 ps | utilization 75.9% (bounds 74.5% to 77.2%); M7 capacitance +9.9%, margins 241.9, 67.5 and 54.0 ps, partitions 2, 3, 6 and 7 at +25.9 to +39.1 ps (missed) | `check-layout-cluster` |
+| Flat timing across the hierarchy | met at SS and FF | SS setup -57.1 ps over 114 endpoints (missed; spine to partition -39.7, cluster_request_ready -57.1); FF hold +5.0 ps | `check-flat-sta` |
 | Scan shift, every chain of the final netlists | passes | partition passes (4 chains, 5,229 flops); top passes (5 chains, 5,791 flops) | `check-scan-final-partition`, `check-scan-final-cluster` |
 | Four-state reset of the final netlists | no control output unknown | partition passes; top passes | `check-reset-netlist-partition`, `check-reset-netlist-cluster` |
-| SLVT share | at most 28% | partition 2.6%, top 2.3%, 2.6% overall | `check-layout-partition`, `check-layout-cluster` |
-| Power at TT | reported | 29.6 mW a partition, 243.7 mW a cluster (estimates) | `signoff` power |
+| SLVT share | at most 28% | partition 2.6%, top 2.2%, 2.6% overall | `check-layout-partition`, `check-layout-cluster` |
+| Power at TT | reported | 29.6 mW a partition, 244.2 mW a cluster (estimates) | `signoff` power |
 
 The RTL has changed twice since its freeze at
 commit 5b0619f: in the request queue (run rtl-01) and in the partition's
