@@ -86,7 +86,8 @@ $(CLUSTER)/6_2_route.stamp: $(CLUSTER)/6_1_grt.odb flow/csu_cluster/route.tcl $(
 $(CLUSTER)/6_3_eco.odb: $(CLUSTER)/6_3_eco.stamp
 	$(CLUSTER_OPENROAD) flow/csu_cluster/eco.tcl
 
-$(CLUSTER)/6_3_eco.stamp: $(CLUSTER)/6_2_route.odb flow/csu_cluster/eco.tcl flow/common/vt_swap.tcl flow/common/eco_mend.tcl $(STAGE_COMMON) \
+$(CLUSTER)/6_3_eco.stamp: $(CLUSTER)/6_2_route.odb $(CLUSTER)/partition_insertion.txt flow/csu_cluster/eco.tcl \
+                          flow/csu_cluster/clock_balance.tcl flow/common/vt_swap.tcl flow/common/eco_mend.tcl $(STAGE_COMMON) \
                           $(CLUSTER_BACKEND) constraints/csu_cluster_func.sdc $(CLUSTER_PARTITION_LIBS) $(TECH) FORCE
 	$(STAMP)
 

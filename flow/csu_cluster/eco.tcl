@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] .. common eco_mend.tcl]
 source [file join [file dirname [info script]] rc.tcl]
 source [file join [file dirname [info script]] notch.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 source [setting TECH_SETUP build/tech/asap7.tcl]
 set build_dir [setting BUILD_DIR build/csu_cluster]
 set views [setting PARTITION_VIEWS build/csu_partition/views]
@@ -20,9 +21,6 @@ read_corners {slow fast}
 read_liberty -corner slow $views/csu_partition_slow.lib
 read_liberty -corner fast $views/csu_partition_fast.lib
 read_db [setting ROUTE_ODB $build_dir/6_2_route.odb]
-set ::clock_tree_built 1
-read_flow_constraints [setting FUNC_SDC constraints/csu_cluster_func.sdc]
-set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_cluster_rc
 set_dont_use [lsearch -all -inline -not -regexp $::dont_use_cells {^(SDF|ICG)}]
@@ -30,13 +28,46 @@ set_dont_use [lsearch -all -inline -not -regexp $::dont_use_cells {^(SDF|ICG)}]
 # No padding here: with every other cell held, a padded legalization left an
 # ECO buffer overlapping its neighbour on the partition (partition 09).
 
+# The SDC takes each port budget from the register nearest the mean clock
+# arrival when it is read, so the extracted parasitics come first, as in
+# sign-off. Read before them, on wires of no delay, the SDC chose a register
+# 10.8 ps after the mean at SS where sign-off chose one 38.9 ps after it
+# (signoff-12), and the ECO repaired the port paths against budgets about
+# 29 ps looser than sign-off's. Sign-off reads one corner at a time, and
+# this session two, so the registers chosen can still differ.
 set spef [setting ROUTE_SPEF $build_dir/6_2_route.spef]
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+set func_sdc [setting FUNC_SDC constraints/csu_cluster_func.sdc]
+set ::clock_tree_built 1
+read_flow_constraints $func_sdc
+set_propagated_clock [all_clocks]
+report_port_references
 report_corner_slack "routed"
 
 set block [ord::get_db_block]
 notch_geometry
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Partition clock balance
+# In signoff-12 the partitions' registers lagged the top's by +20.2 to +40.3
+# ps at SS on this stage's extraction (columns 2 and 3 the latest), where
+# the tree stage had left them within -37.4 to +12.8 ps on its estimates;
+# the final extraction read +19.0 to +39.1 ps against the 25 ps limit.
+set insertion [read_partition_insertion [setting PARTITION_INSERTION $build_dir/partition_insertion.txt]]
+set balance_target [setting CLOCK_BALANCE_TARGET 15.0]
+set added [balance_partition_clocks $insertion $balance_target [setting CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L]]
+utl::info FLW 565 "$added delay buffers balance the partitions within $balance_target ps at SS"
+if {$added > 0} {
+  read_flow_constraints $func_sdc
+  set_propagated_clock [all_clocks]
+  report_port_references
+  report_corner_slack "balanced"
+}
+
 # Setup margin
 # Signoff's extraction read the worst path 16.1 ps worse than this stage's
 # (signoff-05: +1.5 ps here, -14.6 ps in signoff on cluster_response_error
@@ -52,11 +83,6 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 # ============================================================================
 # Repair
 # ============================================================================
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # Setup that Vt swaps alone repair needs no placement or routing change.
 # After any other repair the router stalled on the touched nets (485
 # violations in partition 11, 993 in cluster 14).
