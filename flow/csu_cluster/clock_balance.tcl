@@ -129,7 +129,7 @@ proc balance_partition_clocks {insertion target master} {
   set residuals [partition_residuals $insertion]
   report_residuals routed $residuals
   for {set round 0} {$round < 4} {incr round} {
-    set slow [lmap {name corners} $residuals {dict get $corners slow}]
+    set slow [lmap {partition corners} $residuals {dict get $corners slow}]
     set late [tcl::mathfunc::max {*}$slow]
     set early [tcl::mathfunc::min {*}$slow]
     if {$late > $target && $early - $step >= -$target} {
@@ -146,7 +146,7 @@ proc balance_partition_clocks {insertion target master} {
     incr added
     set before [expr {($late + $early) / 2}]
     set residuals [partition_residuals $insertion]
-    set slow [lmap {name corners} $residuals {dict get $corners slow}]
+    set slow [lmap {partition corners} $residuals {dict get $corners slow}]
     set step [expr {abs(([tcl::mathfunc::max {*}$slow] + [tcl::mathfunc::min {*}$slow]) / 2 - $before)}]
     report_residuals "+$side" $residuals
     utl::info FLW 564 [format "%s delayed by %s after %s, %.1f ps at SS" $side $name $after $step]
@@ -157,12 +157,18 @@ proc balance_partition_clocks {insertion target master} {
 # The register that each clock's port budgets count from, as the SDC chose
 # it at its latest reading, with its clock arrival at each corner in ps.
 proc report_port_references {} {
+  sta::worst_slack_cmd max
   foreach key [lsort [array names ::clock_arrival::chosen]] {
     lassign [split $key ,] clock label
     set pin $::clock_arrival::chosen($key)
     set line "port budgets of $clock from $label:"
-    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock] {
-      append line [format " %s %.1f" $corner [expr {$time * 1e12}]]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals $clock]} {
+      append line " no rising arrival"
+    } else {
+      dict for {corner time} [dict get $arrivals $clock] {
+        append line [format " %s %.1f" $corner [expr {$time * 1e12}]]
+      }
     }
     utl::info FLW 566 $line
   }
