@@ -90,6 +90,8 @@ unchecked.
    cluster-29    top        global route         +1.5      0      +2.9       0         n/a     n/a         ``signoff-12-layout-mends.rst``
    signoff-12    partition  signoff PASS         +16.7     0      +5.4       0         0       5,293       ``signoff-12-layout-mends.rst``
    signoff-12    top        signoff (open)       -45.0     -252   +5.1       0         0       4,872       ``signoff-12-layout-mends.rst``
+   signoff-13    partition  signoff PASS         +16.7     0      +5.4       0         0       5,293       ``signoff-13-clock-balance.rst``
+   signoff-13    top        signoff (open)       -52.0     -58    -14.3      0         0       4,774       ``signoff-13-clock-balance.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:
