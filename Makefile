@@ -122,7 +122,8 @@ $(PARTITION)/6_3_eco.odb: $(PARTITION)/6_3_eco.stamp
 	$(OPENROAD) flow/csu_partition/eco.tcl
 
 $(PARTITION)/6_3_eco.stamp: $(PARTITION)/6_2_route.odb flow/csu_partition/eco.tcl $(STAGE_COMMON) \
-                            flow/common/backend.tcl flow/common/mirror_session.tcl flow/common/vt_swap.tcl flow/common/eco_mend.tcl constraints/csu_partition_func.sdc FORCE
+                            flow/common/backend.tcl flow/common/mirror_session.tcl flow/common/vt_swap.tcl flow/common/eco_mend.tcl \
+                            flow/common/hold_cells.tcl constraints/csu_partition_func.sdc FORCE
 	$(STAMP)
 
 $(PARTITION)/6_final.odb $(PARTITION)/6_final.gds &: $(PARTITION)/6_final.stamp

@@ -16,7 +16,7 @@ CLUSTER_PARTITION_DB    = $(firstword $(wildcard $(PARTITION)/6_final.odb) $(PAR
 CLUSTER_PARTITION_SPEF  = $(wildcard $(basename $(CLUSTER_PARTITION_DB)).spef)
 CLUSTER_OPENROAD        = BUILD_DIR=$(CLUSTER) PARTITION_VIEWS=$(CLUSTER_VIEWS_IN) $(OPENROAD)
 CLUSTER_BACKEND        := flow/common/backend.tcl flow/common/mirror_session.tcl flow/csu_cluster/reports.tcl flow/csu_cluster/notch.tcl \
-                          flow/csu_cluster/rc.tcl flow/common/clock_strays.tcl
+                          flow/csu_cluster/rc.tcl flow/common/clock_strays.tcl flow/common/hold_cells.tcl flow/csu_cluster/port_budgets.tcl
 
 # The partition's view sessions write its Liberty views beside the LEF.
 $(CLUSTER_PARTITION_LIBS) $(CLUSTER_VIEWS_IN)/csu_partition_typical.lib: $(CLUSTER_VIEWS_IN)/csu_partition.lef ;

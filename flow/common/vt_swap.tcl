@@ -2,9 +2,9 @@
 # vt_swap.tcl : setup repair by Vt swaps on a routed database
 # ----------------------------------------------------------------------------
 
-# Every LVT or RVT cell on the worst path is swapped for its SLVT twin of
-# the same width, then the next worst path is taken, until setup is met or
-# a failing path has nothing left to swap. Pins and outline stay, so the
+# Every LVT or RVT cell on the worst path that is not held (dont_touch) is
+# swapped for its SLVT twin of the same width, then the next worst path is
+# taken, until setup is met or a failing path has nothing left to swap. Pins and outline stay, so the
 # routed wires and their parasitics stand. The resizer's own Vt move fails
 # here: once it has run, its global router hook crashes on the first swap
 # (signal 11 in addDirtyNet), and inside an incremental global route it
@@ -28,6 +28,9 @@ proc swap_vt_on_worst_paths {max_rounds} {
         continue
       }
       set master [$inst getMaster]
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
       if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
         continue
       }

@@ -153,23 +153,3 @@ proc balance_partition_clocks {insertion target master} {
   }
   return $added
 }
-
-# The register that each clock's port budgets count from, as the SDC chose
-# it at its latest reading, with its clock arrival at each corner in ps.
-proc report_port_references {} {
-  sta::worst_slack_cmd max
-  foreach key [lsort [array names ::clock_arrival::chosen]] {
-    lassign [split $key ,] clock label
-    set pin $::clock_arrival::chosen($key)
-    set line "port budgets of $clock from $label:"
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $arrivals $clock]} {
-      append line " no rising arrival"
-    } else {
-      dict for {corner time} [dict get $arrivals $clock] {
-        append line [format " %s %.1f" $corner [expr {$time * 1e12}]]
-      }
-    }
-    utl::info FLW 566 $line
-  }
-}

@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] .. common backend.tcl]
 source [file join [file dirname [info script]] rc.tcl]
 source [file join [file dirname [info script]] .. common clock_strays.tcl]
+source [file join [file dirname [info script]] .. common hold_cells.tcl]
+source [file join [file dirname [info script]] port_budgets.tcl]
 source [file join [file dirname [info script]] notch.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [setting TECH_SETUP build/tech/asap7.tcl]
@@ -218,6 +220,104 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 utl::info FLW 314 "$leaf_splits clock leaves split to $leaf_target ps"
 
+# Branch spread
+# The tree builder gives the top's ungated registers, which lie along the
+# spine and by the west edge's ports, a tree of two levels below its root,
+# and each branch net spans up to 110 um. Its far loads hang on the whole
+# net's resistance, so they come a few tens of ps after its near ones, and
+# with them the port registers by the west edge. A branch net whose loads'
+# arrivals at SS spread by more than CLOCK_BRANCH_SPREAD on the estimate is
+# therefore split: a second buffer of the driver's master, on the driver's
+# input net at the centroid of the loads later than the midpoint, takes
+# them, so that both halves keep the tree's depth and the far half's long
+# wire carries one load. The partitions' own tree is built below.
+proc split_branch_nets {spread_target passes} {
+  set block [ord::get_db_block]
+  set splits 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set wide {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      set loads {}
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] eq "CLK"} {
+          incr sinks
+        } else {
+          lappend loads $iterm
+        }
+      }
+      if {$driver eq "" || $sinks > 0 || [llength $loads] < 2
+          || ![string match clkbuf_* [$driver getName]]} {
+        continue
+      }
+      set arrivals {}
+      foreach iterm $loads {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $times core_clk slow]} {
+          continue
+        }
+        lappend arrivals [list $iterm [expr {[dict get $times core_clk slow] * 1e12}]]
+      }
+      if {[llength $arrivals] < 2} {
+        continue
+      }
+      set times [lmap pair $arrivals {lindex $pair 1}]
+      set earliest [tcl::mathfunc::min {*}$times]
+      set latest [tcl::mathfunc::max {*}$times]
+      if {$latest - $earliest > $spread_target} {
+        lappend wide [list $driver $net $arrivals $earliest $latest]
+      }
+    }
+    if {[llength $wide] == 0} {
+      break
+    }
+
+    foreach branch $wide {
+      lassign $branch driver net arrivals earliest latest
+      set middle [expr {($earliest + $latest) / 2}]
+      set far {}
+      set sum_x 0
+      set sum_y 0
+      foreach pair $arrivals {
+        lassign $pair iterm time
+        if {$time > $middle} {
+          lappend far $iterm
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+      }
+      set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_branch_$splits]
+      $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      set branch_net [odb::dbNet_create $block clknet_branch_$splits]
+      $branch_net setSigType CLOCK
+      [$buffer findITerm Y] connect $branch_net
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $branch_net
+      }
+      utl::info FLW 319 [format "branch %s at %.1f ps of spread split, %d of %d loads to clknet_branch_%d" \
+        [$net getName] [expr {$latest - $earliest}] [llength $far] [llength $arrivals] $splits]
+      incr splits
+    }
+  }
+  return $splits
+}
+
+set branch_target [setting CLOCK_BRANCH_SPREAD 20.0]
+utl::info FLW 321 "[split_branch_nets $branch_target 3] clock branch nets split to $branch_target ps at SS"
+
 # ============================================================================
 # Partition clock tree
 # ============================================================================
@@ -391,12 +491,14 @@ report_clock_arrivals apb_pclk
 # Constraints on the built tree
 # ============================================================================
 # Port budgets count from the mean clock arrival at the registers, which the
-# SDC finds once the tree is built.
+# SDC finds once the tree is built, on the placement's parasitics estimated
+# above.
 set ::clock_tree_built 1
 read_flow_constraints $func_sdc
 limit_clock_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_port_references
 report_corner_slack "tree"
 
 # ============================================================================
@@ -413,11 +515,13 @@ repair_hold $hold_margin
 # them by up to 14 um, and an HB4xp67 at SS takes 79 ps into 0.7 fF but
 # 162 ps into 4 fF, so a port path that met setup missed it by 76 ps once
 # legalized. Setup is therefore repaired again on the legal placement,
-# without removing buffers, since those are the hold cells.
+# without removing buffers and with the hold cells held (hold_cells.tcl).
 clear_notch_sides
 detailed_placement -max_displacement {150 20}
 estimate_parasitics -placement
+set held_delays [hold_hold_cells]
 repair_timing -setup -skip_buffer_removal -verbose
+release_hold_cells $held_delays
 
 clear_notch_sides
 detailed_placement -max_displacement {150 20}

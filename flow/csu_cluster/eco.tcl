@@ -5,10 +5,12 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] .. common backend.tcl]
 source [file join [file dirname [info script]] .. common vt_swap.tcl]
 source [file join [file dirname [info script]] .. common eco_mend.tcl]
+source [file join [file dirname [info script]] .. common hold_cells.tcl]
 source [file join [file dirname [info script]] rc.tcl]
 source [file join [file dirname [info script]] notch.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] port_budgets.tcl]
 source [setting TECH_SETUP build/tech/asap7.tcl]
 set build_dir [setting BUILD_DIR build/csu_cluster]
 set views [setting PARTITION_VIEWS build/csu_partition/views]
@@ -28,13 +30,8 @@ set_dont_use [lsearch -all -inline -not -regexp $::dont_use_cells {^(SDF|ICG)}]
 # No padding here: with every other cell held, a padded legalization left an
 # ECO buffer overlapping its neighbour on the partition (partition 09).
 
-# The SDC takes each port budget from the register nearest the mean clock
-# arrival when it is read, so the extracted parasitics come first, as in
-# sign-off. Read before them, on wires of no delay, the SDC chose a register
-# 10.8 ps after the mean at SS where sign-off chose one 38.9 ps after it
-# (signoff-12), and the ECO repaired the port paths against budgets about
-# 29 ps looser than sign-off's. Sign-off reads one corner at a time, and
-# this session two, so the registers chosen can still differ.
+# The extracted parasitics come before the SDC, which chooses the port
+# budgets' registers on them (port_budgets.tcl).
 set spef [setting ROUTE_SPEF $build_dir/6_2_route.spef]
 read_spef -corner slow $spef
 read_spef -corner fast $spef
@@ -62,6 +59,7 @@ set balance_target [setting CLOCK_BALANCE_TARGET 15.0]
 set added [balance_partition_clocks $insertion $balance_target [setting CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L]]
 utl::info FLW 565 "$added delay buffers balance the partitions within $balance_target ps at SS"
 if {$added > 0} {
+  array unset ::clock_arrival::chosen
   read_flow_constraints $func_sdc
   set_propagated_clock [all_clocks]
   report_port_references
@@ -86,6 +84,7 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 # Setup that Vt swaps alone repair needs no placement or routing change.
 # After any other repair the router stalled on the touched nets (485
 # violations in partition 11, 993 in cluster 14).
+set held_delays [hold_hold_cells]
 if {$setup < 0 && $hold >= 0 && $electrical == 0} {
   swap_vt_on_worst_paths 200
   set setup [sta::worst_slack -max]
@@ -107,6 +106,7 @@ foreach inst [$block getInsts] {
 }
 
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+  release_hold_cells $held_delays
   utl::info FLW 540 [format "nothing to route again after %d Vt swaps: worst setup %.1f ps, worst hold %.1f ps" \
     $swaps $setup $hold]
 } else {
@@ -179,7 +179,10 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
     repair_design
   }
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-  if {$hold < 0} {
+  # Hold is judged after the setup repair, which can take delay from a path
+  # even with the hold cells held (hold_cells.tcl).
+  release_hold_cells $held_delays
+  if {[sta::worst_slack -min] < 0} {
     repair_hold [setting HOLD_MARGIN 5]
     if {[sta::worst_slack -min] < 0} {
       utl::info FLW 545 "[mend_hold] delay cells put at hold endpoints that repair left"

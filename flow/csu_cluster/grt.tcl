@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] .. common backend.tcl]
 source [file join [file dirname [info script]] rc.tcl]
 source [file join [file dirname [info script]] notch.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] .. common hold_cells.tcl]
+source [file join [file dirname [info script]] port_budgets.tcl]
 source [setting TECH_SETUP build/tech/asap7.tcl]
 set build_dir [setting BUILD_DIR build/csu_cluster]
 set views [setting PARTITION_VIEWS build/csu_partition/views]
@@ -18,8 +20,11 @@ read_corners {slow fast}
 read_liberty -corner slow $views/csu_partition_slow.lib
 read_liberty -corner fast $views/csu_partition_fast.lib
 read_db [setting CTS_ODB $build_dir/5_2_cts.odb]
-set ::clock_tree_built 1
-read_flow_constraints [setting FUNC_SDC constraints/csu_cluster_func.sdc]
+# The SDC is read here with ideal clocks, so that it sets no port budget
+# register, and again once global routing has given the parasitics on which
+# it chooses that register (port_budgets.tcl).
+set func_sdc [setting FUNC_SDC constraints/csu_cluster_func.sdc]
+read_flow_constraints $func_sdc
 set_propagated_clock [all_clocks]
 set_cluster_rc
 set_dont_use [lsearch -all -inline -not -regexp $::dont_use_cells {^(SDF|ICG)}]
@@ -50,6 +55,10 @@ global_route -congestion_report_file $congestion_report \
   -congestion_iterations [setting GRT_ITERATIONS 100] -verbose {*}$congestion_flags
 
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_flow_constraints $func_sdc
+set_propagated_clock [all_clocks]
+report_port_references
 report_corner_slack "routed"
 
 # ============================================================================
@@ -87,10 +96,12 @@ set_clock_uncertainty -hold [expr {8 + $east_margin}] $east_pins
 set setup_floor [setting SETUP_FLOOR -30]
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental -allow_congestion
+  set held_delays [hold_hold_cells]
   repair_design
   legalize_repairs
 
   repair_timing -setup -verbose
+  release_hold_cells $held_delays
   repair_hold $hold_margin
   legalize_repairs
 

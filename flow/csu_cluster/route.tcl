@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] .. common backend.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] port_budgets.tcl]
 source [setting TECH_SETUP build/tech/asap7.tcl]
 set build_dir [setting BUILD_DIR build/csu_cluster]
 set views [setting PARTITION_VIEWS build/csu_partition/views]
@@ -21,8 +22,10 @@ read_corners {slow fast}
 read_liberty -corner slow $views/csu_partition_slow.lib
 read_liberty -corner fast $views/csu_partition_fast.lib
 read_db [setting GRT_ODB $build_dir/6_1_grt.odb]
-set ::clock_tree_built 1
-read_flow_constraints [setting FUNC_SDC constraints/csu_cluster_func.sdc]
+# Read with ideal clocks here, and again on the extracted parasitics, on
+# which the SDC chooses the port budgets' register (port_budgets.tcl).
+set func_sdc [setting FUNC_SDC constraints/csu_cluster_func.sdc]
+read_flow_constraints $func_sdc
 set_propagated_clock [all_clocks]
 
 # ============================================================================
@@ -55,6 +58,10 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+set ::clock_tree_built 1
+read_flow_constraints $func_sdc
+set_propagated_clock [all_clocks]
+report_port_references
 
 report_corner_slack "extracted"
 report_cluster_slack

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] .. common backend.tcl]
 source [file join [file dirname [info script]] .. common vt_swap.tcl]
 source [file join [file dirname [info script]] .. common eco_mend.tcl]
+source [file join [file dirname [info script]] .. common hold_cells.tcl]
 source [setting TECH_SETUP build/tech/asap7.tcl]
 set build_dir [setting BUILD_DIR build/csu_partition]
 set_thread_count [setting NUM_CORES 4]
@@ -14,10 +15,6 @@ set_thread_count [setting NUM_CORES 4]
 # ----------------------------------------------------------------------------
 read_corners {slow fast}
 read_db [setting ROUTE_ODB $build_dir/6_2_route.odb]
-set ::clock_tree_built 1
-
-read_flow_constraints [setting FUNC_SDC constraints/csu_partition_func.sdc]
-set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_flow_rc
 set_dont_use [lsearch -all -inline -not -regexp $::dont_use_cells {^(SDF|ICG)}]
@@ -26,9 +23,15 @@ set_dont_use [lsearch -all -inline -not -regexp $::dont_use_cells {^(SDF|ICG)}]
 # an ECO buffer overlapping its neighbour (DPL-0033, partition 09), whose pin
 # the router then could not reach (DRT-1231).
 
+# The extracted parasitics come before the SDC, which chooses the register
+# that its port budgets count from on the parasitics loaded, as sign-off's
+# reading does.
 set spef [setting ROUTE_SPEF $build_dir/6_2_route.spef]
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+set ::clock_tree_built 1
+read_flow_constraints [setting FUNC_SDC constraints/csu_partition_func.sdc]
+set_propagated_clock [all_clocks]
 report_corner_slack "routed"
 
 set block [ord::get_db_block]
@@ -72,6 +75,7 @@ foreach inst [$block getInsts] {
 # Setup that Vt swaps alone repair needs no placement or routing change.
 # After any other repair the router stalled on the touched nets (485
 # violations in partition 11, 993 in cluster 14).
+set held_delays [hold_hold_cells]
 if {$setup < 0 && $hold >= 0 && $electrical == 0} {
   swap_vt_on_worst_paths 200
   set setup [sta::worst_slack -max]
@@ -93,6 +97,7 @@ foreach inst [$block getInsts] {
 }
 
 if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $route_violations == 0} {
+  release_hold_cells $held_delays
   utl::info FLW 330 [format "nothing to route again after %d Vt swaps: worst setup %.1f ps, worst hold %.1f ps" \
     $swaps $setup $hold]
 } else {
@@ -109,7 +114,10 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $route_violations == 0} {
     repair_design
   }
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-  if {$hold < 0} {
+  # Hold is judged after the setup repair, which can take delay from a path
+  # even with the hold cells held (hold_cells.tcl).
+  release_hold_cells $held_delays
+  if {[sta::worst_slack -min] < 0} {
     repair_hold [setting HOLD_MARGIN 5]
     if {[sta::worst_slack -min] < 0} {
       utl::info FLW 335 "[mend_hold] delay cells put at hold endpoints that repair left"
