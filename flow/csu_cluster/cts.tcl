@@ -64,9 +64,8 @@ foreach inst [$block getInsts] {
 }
 set clock_net [[$block findBTerm core_clk] getNet]
 
-# Leaves take at most 12 sinks within 30 um. With the default clusters the
-# ungated registers, spread along the spine, hung on long leaf wires and
-# the register skew at SS was 99 ps; with these it was 86 ps.
+# Leaves take at most 12 sinks within 30 um, since the default clusters
+# hang the ungated registers, spread along the spine, on long leaf wires.
 clock_tree_synthesis \
   -root_buf $::clock_root_buffer \
   -buf_list $::clock_buffers \
@@ -78,11 +77,9 @@ clock_tree_synthesis \
 # A register that the tree builder leaves on a branch net, beside the
 # buffers of the level below, goes to the nearest leaf under that branch.
 # The router takes any clock net with a register on it for a leaf and keeps
-# it off the clock layers, so the whole branch is routed on M2 and M3 (in
-# signoff-11 clknet_1_0__leaf_u_request_queue/port_clock, 94 um on M2 and
-# M3 under 15 leaf buffers, gave its one register 62.9 ps of clock slew at
-# TT against the 60 ps limit). Clock gates stay where they are. Returns the
-# number moved.
+# it off the clock layers, so the whole branch would be routed on M2 and M3
+# and its register's clock slew would pass the 60 ps limit. Clock gates
+# stay where they are. Returns the number moved.
 proc lower_branch_registers {} {
   set block [ord::get_db_block]
   set moved 0
@@ -139,17 +136,17 @@ proc tree_buffers {net} {
 
 utl::info FLW 318 "[lower_branch_registers] registers moved from branch nets to leaves"
 
-# Clusters along the spine still span up to 163 um, and the farthest
-# register of one such leaf read 122 ps of clock slew at TT once routed
-# (cluster 14), against the 60 ps limit. The strays' buffers stand beside
-# their leaf, since the top's strays lie up to 144 um out (signoff-09).
+# Clusters along the spine can still span over 150 um, whose farthest
+# register's clock slew would pass the 60 ps limit once routed. The strays'
+# buffers stand beside their leaf, since the top's strays lie up to about
+# 150 um out, and at their centroid those wires would load the leaf's input
+# net (clock_strays.tcl).
 split_stray_sinks 30 20 leaf
 
 # Leaf slew
-# Extraction read the leaf wires' clock slew at TT up to 1.30 times this
-# stage's estimate at SS (request queue leaves in signoff-06: 47.9 ps here,
-# 62.0 ps extracted), against the 60 ps limit at TT, so the leaves are built
-# to 45 ps on the estimate. A leaf over it is split in two: a second buffer
+# Extraction reads the leaf wires' clock slew at TT up to about 1.3 times
+# this stage's estimate at SS, against the 60 ps limit at TT, so the leaves
+# are built to 45 ps on the estimate. A leaf over it is split in two: a second buffer
 # of the same master on the same input net takes the sinks beyond the
 # median of the leaf's longer side, so both halves keep the tree's depth.
 set leaf_target [setting CLOCK_LEAF_SLEW 45.0]
@@ -383,15 +380,12 @@ set middle_net [clock_buffer partition_clock_middle $trunk_master $middle_x $spi
 
 # Column 3's pins lie beyond the notch, one above it and one below, and
 # each has a branch buffer of its own at the notch's west face in its half
-# of the spine. One net to both went round over partitions 3 and 7
-# (signoff-11: 364 um of M5 to M7, 68.4 ps at SS to leaf 3 and 37.9 ps to
-# leaf 7), so partition 3's pin came 35 ps after partition 7's. Each net on
-# its own still goes round, since the fill buses fill the half-spines: at
-# the trial's global route, 31.5 and 39.6 ps of wire to leaves 3 and 7
-# against 15.6 ps on column 2's branch, and pins 3 and 7 at 382.0 and 392.4
-# ps against 355.8 to 361.1 with the east delay cell ahead of them. The two
+# of the spine, since one net to both goes round over partitions 3 and 7
+# and reaches partition 3's pin far later than partition 7's. Each net on
+# its own still goes round, because the fill buses fill the half-spines,
+# and takes about twice the wire delay of column 2's branch. The two
 # buffers therefore hang on the east branch's first net, ahead of the delay
-# cell, whose 49.3 ps pays for the detour.
+# cell, whose delay pays for the detour.
 set delay_master [setting CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L]
 set beside_notch [expr {$::half_height * 3 / 2}]
 foreach side {west east} branch_x [list $west_x $east_x] columns {{0 1} {2 3}} {
@@ -425,12 +419,10 @@ foreach side {west east} branch_x [list $west_x $east_x] columns {{0 1} {2 3}} {
 # The partitions' registers lag their pins by the partition's insertion, so
 # the top's registers must lag the partition pins by as much. Buffers are
 # added one at a time ahead of the register tree's root until the lag at SS
-# comes within half a buffer of the insertion plus a target. On cluster-15
-# the tree stopped 12.5 ps short of the insertion on these estimates, and
-# extraction then made the partition pins 13 ps later and the top's
-# registers 10 ps earlier, so the partition's registers lagged the top's by
-# 33 to 37 ps in columns 0 to 2 against the 25 ps allowed. The target of
-# 20 ps takes most of that drift in advance.
+# comes within half a buffer of the insertion plus a target. Extraction
+# makes the partition pins later and the top's registers earlier than these
+# estimates, by about 10 ps each, so the target of 20 ps takes most of that
+# drift in advance; the ECO balances what remains (clock_balance.tcl).
 proc arrival {pin corner} {
   set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
   return [expr {[dict get $arrivals core_clk $corner] * 1e12}]
@@ -510,11 +502,10 @@ repair_design
 repair_timing -setup -verbose
 repair_hold $hold_margin
 
-# Hold repair put 3,102 delay cells into cluster 12, 724 of them within
-# 20 um of the west edge on the cluster memory inputs. Legalization moved
-# them by up to 14 um, and an HB4xp67 at SS takes 79 ps into 0.7 fF but
-# 162 ps into 4 fF, so a port path that met setup missed it by 76 ps once
-# legalized. Setup is therefore repaired again on the legal placement,
+# Hold repair crowds its delay cells by the west edge on the cluster memory
+# inputs, and legalization moves them apart. An HB4xp67 at SS takes 79 ps
+# into 0.7 fF but 162 ps into 4 fF, so a port path that met setup can miss
+# it once legalized. Setup is therefore repaired again on the legal placement,
 # without removing buffers and with the hold cells held (hold_cells.tcl).
 clear_notch_sides
 detailed_placement -max_displacement {150 20}

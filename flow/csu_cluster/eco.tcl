@@ -81,9 +81,8 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 # ============================================================================
 # Repair
 # ============================================================================
-# Setup that Vt swaps alone repair needs no placement or routing change.
-# After any other repair the router stalled on the touched nets (485
-# violations in partition 11, 993 in cluster 14).
+# Setup that Vt swaps alone repair needs no placement or routing change,
+# while after any other repair the router can stall on the touched nets.
 set held_delays [hold_hold_cells]
 if {$setup < 0 && $hold >= 0 && $electrical == 0} {
   swap_vt_on_worst_paths 200
@@ -112,9 +111,8 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 } else {
 
   # Setup is repaired by sizing alone, and the electrical limits and hold
-  # only where they fail. In partition 11 a margin of 10% on the limits
-  # rebuffered five wide nets that met them, and the router stalled on the
-  # new nets at 485 violations.
+  # only where they fail: a margin on the limits rebuffers wide nets that
+  # meet them, and the router can stall on the new nets.
   global_route -start_incremental
   # The drivers of nets over the slew limit are taken here, before the
   # mends below. After them the timer keeps each extracted wire on the
@@ -313,12 +311,11 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 
   global_route -end_incremental
 
-  # The router run again on a routed database held the tree's non-default
-  # rules against wires that it had laid under them: on partition 13 with
-  # nothing changed its first pass stood at 210 violations at 30%, and at
-  # none halfway through once the rules of its 203 nets were cleared. The ECO after 69 hold
-  # buffers ended its 64 passes at 537, most of them M2 spacing between clock
-  # nets and the rails. Sign-off holds those nets to the LEF's spacing.
+  # The router run again on a routed database holds the tree's non-default
+  # rules against wires that it laid under them, and its passes end on
+  # hundreds of violations, most of them M2 spacing between clock nets and
+  # the rails. The rules are cleared here; sign-off holds those nets to the
+  # LEF's spacing.
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL

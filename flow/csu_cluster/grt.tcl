@@ -38,14 +38,14 @@ notch_geometry
 # obstruct M1 to M5, so over them the top has M6 and M7 alone. M1 serves
 # only for pin access, and M8 and M9 carry power. M6 and M7 keep every
 # track, since the east column's buses must cross the east partitions on
-# them to pass the notch; with 15% below that and none above, the first
-# route's overflow fell from 64,910 to 44,256 (cluster 09).
+# them to pass the notch; 15% is kept free below them for the router's
+# repairs.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 [setting GRT_ADJUSTMENT 0.15]
 set_global_routing_layer_adjustment M6-M7 [setting GRT_UPPER_ADJUSTMENT 0.0]
 
 # A route with overflow is an error unless GRT_ALLOW_CONGESTION is set,
-# which serves only to carry a trial on to detailed routing.
+# which serves only to carry an experiment on to detailed routing.
 set congestion_flags {}
 if {[setting GRT_ALLOW_CONGESTION 0]} {
   lappend congestion_flags -allow_congestion
@@ -67,10 +67,9 @@ report_corner_slack "routed"
 # Repair reroutes every net that it touches as it goes. A buffer that it
 # puts over a partition or over a hard blockage beside the notch has no
 # layer below M6 for its pins, so while the router must remove overflow,
-# each later reroute ran its rip-up rounds and then the router's own
-# legalization, which cannot reach that far and stopped on the buffer
-# (DPL-0036 after about 50 minutes in repair_design, cluster 12). Repair
-# therefore runs with congestion allowed, its cells are legalized here after
+# each later reroute runs its rip-up rounds and then the router's own
+# legalization, which cannot reach that far and stops on the buffer
+# (DPL-0036). Repair therefore runs with congestion allowed, its cells are legalized here after
 # each step, and the closing incremental route removes the overflow.
 proc legalize_repairs {} {
   # Repair buffers long wires where they run over a partition, up to 54 um
@@ -81,15 +80,15 @@ proc legalize_repairs {} {
 
 # Each round reroutes the nets that repair and legalization touched, which
 # moves hold at FF by a few ps, so a round that ends short is repeated once.
-# A third round's incremental route stopped on an edge usage of 65,535
-# (GRT-0229, cluster 10), so there are two rounds at most.
+# A third round's incremental route can stop on an edge usage of 65,535
+# (GRT-0229), so there are two rounds at most.
 set hold_margin [setting HOLD_MARGIN 10]
 
-# Column 3's partition clock runs past the notch and came out 11 ps (SS)
-# and 16 ps (FF) later once routed than at global route, against 5 and 10
-# ps for the other columns, which left hold at FF -11.7 ps on partition 3's
-# save inputs (cluster 14). Those partitions' inputs get 15 ps more hold
-# margin while the repair runs.
+# Column 3's partition clock runs past the notch and comes out about 6 ps
+# (SS) and 6 ps (FF) later once routed, relative to global route, than the
+# other columns' clocks, which takes hold from partition 3's and 7's save
+# inputs. Those partitions' inputs get 15 ps more hold margin while the
+# repair runs.
 set east_pins [get_pins {u_partition_3/core_clk u_partition_7/core_clk}]
 set east_margin [setting EAST_HOLD_MARGIN 15]
 set_clock_uncertainty -hold [expr {8 + $east_margin}] $east_pins
@@ -139,11 +138,8 @@ report_cell_usage
 
 # Detailed routing starts only from a database that it can close. Hold
 # within HOLD_FLOOR is left to the ECO, which repairs it on the extracted
-# wires. In signoff-12, cluster_request_ready's paths into the request
-# queue's pointers ended both rounds at -5.4 ps at FF with 41.6 ps of setup,
-# where repair could add nothing at its margin or at zero (RSZ-0064,
-# RSZ-0066), and a buffer at the endpoint in the first round left -24.2 ps
-# after the second.
+# wires: repair can leave a few endpoints a few ps short where it finds no
+# buffer that keeps their setup (RSZ-0064, RSZ-0066).
 set hold_floor [setting HOLD_FLOOR -10]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]

@@ -19,9 +19,9 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 set_flow_rc
 set_dont_use [lsearch -all -inline -not -regexp $::dont_use_cells {^(SDF|ICG)}]
 
-# No padding here: with every other cell held, a padded legalization left
-# an ECO buffer overlapping its neighbour (DPL-0033, partition 09), whose pin
-# the router then could not reach (DRT-1231).
+# No padding here: with every other cell held, a padded legalization can
+# leave an ECO buffer overlapping its neighbour (DPL-0033), whose pin the
+# router then cannot reach (DRT-1231).
 
 # The extracted parasitics come before the SDC, which chooses the register
 # that its port budgets count from on the parasitics loaded, as sign-off's
@@ -41,11 +41,11 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 
 # Violations that the router left
 # The route stage's router can end its passes on a violation that it cannot
-# mend under the tree's non-default rule: in signoff-10 it ended on one M4
-# spacing marker between clknet_0 of spill slot 0, doubled in width and
-# spacing, and the SRAM g_bank[1] beside it, and signoff's routing check
-# failed on it. Every net that the router's report names is routed again
-# here, without that rule, like the nets that the ECO touches.
+# mend under the tree's non-default rule, such as an M4 spacing marker
+# between a clock net of double width and spacing and an SRAM beside it,
+# which sign-off's routing check fails. Every net that the router's report
+# names is routed again here, without that rule, like the nets that the ECO
+# touches.
 set route_report [setting ROUTE_DRC $build_dir/6_2_route.drc.rpt]
 if {![file exists $route_report]} {
   utl::error FLW 337 "$route_report is missing"
@@ -72,9 +72,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Setup that Vt swaps alone repair needs no placement or routing change.
-# After any other repair the router stalled on the touched nets (485
-# violations in partition 11, 993 in cluster 14).
+# Setup that Vt swaps alone repair needs no placement or routing change,
+# while after any other repair the router can stall on the touched nets.
 set held_delays [hold_hold_cells]
 if {$setup < 0 && $hold >= 0 && $electrical == 0} {
   swap_vt_on_worst_paths 200
@@ -103,9 +102,8 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $route_violations == 0} {
 } else {
 
   # Setup is repaired by sizing alone, and the electrical limits and hold
-  # only where they fail. In partition 11 a margin of 10% on the limits
-  # rebuffered five wide nets that met them, and the router stalled on the
-  # new nets at 485 violations.
+  # only where they fail: a margin on the limits rebuffers wide nets that
+  # meet them, and the router can stall on the new nets.
   global_route -start_incremental
   # Nets over the slew limit on the extracted wires get their buffers
   # first, while the extraction is still what the timer reads.
@@ -125,8 +123,8 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $route_violations == 0} {
   }
 
   # Cells that kept their master and place are held while the new and
-  # resized ones are legalized. A resized cell held where it stood overlapped
-  # its neighbour (partition 09), so it is free to move.
+  # resized ones are legalized. A resized cell held where it stood can
+  # overlap its neighbour, so it is free to move.
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -171,12 +169,11 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $route_violations == 0} {
 
   global_route -end_incremental
 
-  # The router run again on a routed database held the tree's non-default
-  # rules against wires that it had laid under them: on partition 13 with
-  # nothing changed its first pass stood at 210 violations at 30%, and at
-  # none halfway through once the rules of its 203 nets were cleared. The ECO after 69 hold
-  # buffers ended its 64 passes at 537, most of them M2 spacing between clock
-  # nets and the rails. Sign-off holds those nets to the LEF's spacing.
+  # The router run again on a routed database holds the tree's non-default
+  # rules against wires that it laid under them, and its passes end on
+  # hundreds of violations, most of them M2 spacing between clock nets and
+  # the rails. The rules are cleared here; sign-off holds those nets to the
+  # LEF's spacing.
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
