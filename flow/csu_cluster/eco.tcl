@@ -27,8 +27,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_cluster_rc
 set_dont_use [lsearch -all -inline -not -regexp $::dont_use_cells {^(SDF|ICG)}]
 
-# No padding here: with every other cell held, a padded legalization left an
-# ECO buffer overlapping its neighbour on the partition (partition 09).
+# No padding here: with every other cell held, a padded legalization can
+# leave an ECO buffer overlapping its neighbour (DPL-0033).
 
 # The extracted parasitics come before the SDC, which chooses the port
 # budgets' registers on them (port_budgets.tcl).
@@ -50,10 +50,9 @@ foreach inst [$block getInsts] {
 }
 
 # Partition clock balance
-# In signoff-12 the partitions' registers lagged the top's by +20.2 to +40.3
-# ps at SS on this stage's extraction (columns 2 and 3 the latest), where
-# the tree stage had left them within -37.4 to +12.8 ps on its estimates;
-# the final extraction read +19.0 to +39.1 ps against the 25 ps limit.
+# The tree stage balances the partitions on placement estimates, and the
+# routed extraction moves each column by a different amount
+# (clock_balance.tcl).
 set insertion [read_partition_insertion [setting PARTITION_INSERTION $build_dir/partition_insertion.txt]]
 set balance_target [setting CLOCK_BALANCE_TARGET 15.0]
 set added [balance_partition_clocks $insertion $balance_target [setting CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L]]
@@ -67,10 +66,9 @@ if {$added > 0} {
 }
 
 # Setup margin
-# Signoff's extraction read the worst path 16.1 ps worse than this stage's
-# (signoff-05: +1.5 ps here, -14.6 ps in signoff on cluster_response_error
-# through two hold cells), so setup is repaired against 15 ps more
-# uncertainty. Hold keeps the SDC's.
+# Sign-off's extraction can read a path about 15 ps worse than this stage's
+# on the same layout, so setup is repaired against 15 ps more uncertainty.
+# Hold keeps the SDC's.
 set setup_margin [setting SETUP_MARGIN 15]
 set_clock_uncertainty -setup [expr {30 + $setup_margin}] [get_clocks core_clk]
 
@@ -116,10 +114,9 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   global_route -start_incremental
   # The drivers of nets over the slew limit are taken here, before the
   # mends below. After them the timer keeps each extracted wire on the
-  # driver's side of a new buffer, and in signoff-04 net2740, from a port
-  # buffer to the slew mend's buffer at its only load, showed no violation
-  # to the driver step and kept 342.4 ps over 40.9 fF of wire. Drivers come
-  # from the timer's pins, since odb keeps the brackets of bus names escaped.
+  # driver's side of a new buffer, so a net whose only load the mend has
+  # buffered shows no violation to the driver step. Drivers come from the
+  # timer's pins, since odb keeps the brackets of bus names escaped.
   utl::teeStringBegin
   report_check_types -max_slew -violators
   set text [utl::teeStringEnd]
@@ -134,9 +131,9 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
       }
     }
   }
-  # Signoff's extraction reads these wires a little heavier than the
-  # flow's: in run cluster-18, status_writearound_sent[3] met the limit
-  # here and read 331.8 ps in signoff. Two-pin nets whose standard-cell
+  # Sign-off's extraction reads these wires a little heavier than the
+  # flow's, so a net can meet the limit here and miss it in sign-off.
+  # Two-pin nets whose standard-cell
   # load lies at least DRIVER_BUFFER_DISTANCE from the driver and reads
   # over DRIVER_BUFFER_SLEW (288 ps, 90% of the 320 ps limit) are taken
   # too. Partition inputs are left out: the views give them no limit, and a
@@ -189,8 +186,7 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 
   # Single distant loads
   # A buffer at the load, as the mend above puts it, leaves the long wire on
-  # the weak driver, and signoff-03 kept fill_valid[7], three hint lane
-  # valids and one port buffer's net over the slew limit. A net that was
+  # the weak driver, still over the slew limit. A net that was
   # over the limit and, after the mends, has one load at least 40 um
   # (DRIVER_BUFFER_DISTANCE) from its driver therefore gets a BUFx6f beside
   # the driver. 40 um of wire is about 8 fF on M4 to M6 (0.18 to 0.2 fF/um),
@@ -198,9 +194,9 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # load is one that the mend or repair has buffered already. This runs
   # last, because the timer keeps the extracted wire on the driver's side
   # until the net is routed again.
-  # Partition outputs get one too. Signoff-04 kept 12 nets that partitions
-  # 3 and 7 drive into column 3's stage and the status counters, 28 to 49 fF
-  # of wire behind output buffers sized for 10 fF. Their buffer is put 1 um
+  # Partition outputs get one too, since partitions 3 and 7 drive column
+  # 3's stage and the status counters over 28 to 49 fF of wire, behind
+  # output buffers sized for 10 fF. Their buffer is put 1 um
   # off the partition's edge beside the pin; where that falls in a half-spine
   # beside the notch, clear_notch_sides moves it to the notch's face at the
   # same height, which the route passes on its way west, and the gap at the
@@ -265,8 +261,8 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   utl::info FLW 547 "$driver_buffers buffers put beside the drivers of nets over the slew limit with one load"
 
   # Cells that kept their master and place are held while the new and
-  # resized ones are legalized. A resized cell held where it stood overlapped
-  # its neighbour on the partition (partition 09), so it is free to move.
+  # resized ones are legalized. A resized cell held where it stood can
+  # overlap its neighbour, so it is free to move.
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

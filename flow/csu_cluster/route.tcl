@@ -11,8 +11,7 @@ set views [setting PARTITION_VIEWS build/csu_partition/views]
 
 # Detailed routing takes a thread count of its own, eleven (the Makefile's
 # stage count) unless ROUTE_THREADS says otherwise, whatever make passes,
-# so that a route repeats exactly. On four threads the top's route took
-# about 1 h 40 min in signoff-08.
+# so that a route repeats exactly.
 set_thread_count [setting ROUTE_THREADS 11]
 
 # ============================================================================
@@ -31,9 +30,8 @@ set_propagated_clock [all_clocks]
 # ============================================================================
 # Detailed route
 # ============================================================================
-# The router's own limit of 64 passes stands. On cluster 15 it held at 3
-# violations from its 8th pass and reached none in its 32nd; passes 8 to 32
-# took about 15 of its 146 minutes on 6 threads.
+# The router's own limit of 64 passes stands: its late passes, which clear
+# the last few violations, take a small share of its time.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $build_dir/6_2_route.drc.rpt \
