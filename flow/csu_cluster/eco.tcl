@@ -166,6 +166,11 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
     }
   }
   utl::info FLW 549 "[dict size $slew_drivers] drivers of nets over the slew limit or near it on long two-pin routes"
+  # The worst setup slack through each such driver, on the extracted wires
+  # and with the setup margin, for the choice below.
+  dict for {name value} $slew_drivers {
+    dict set slew_drivers $name [get_property [sta::find_pin $name] slack_max]
+  }
 
   # Nets over the slew limit on the extracted wires get their buffers
   # first, while the extraction is still what the timer reads.
@@ -177,12 +182,18 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # Hold is judged after the setup repair, which can take delay from a path
   # even with the hold cells held (hold_cells.tcl).
   release_hold_cells $held_delays
+  # The east partitions' inputs get more margin, as in the global-route
+  # stage: the final extraction reads their hold up to about 10 ps below
+  # this stage's prediction, since column 3's clock runs round the notch.
+  set east_pins [get_pins {u_partition_3/core_clk u_partition_7/core_clk}]
+  set_clock_uncertainty -hold [expr {8 + [setting EAST_HOLD_MARGIN 15]}] $east_pins
   if {[sta::worst_slack -min] < 0} {
     repair_hold [setting HOLD_MARGIN 5]
     if {[sta::worst_slack -min] < 0} {
       utl::info FLW 545 "[mend_hold] delay cells put at hold endpoints that repair left"
     }
   }
+  unset_clock_uncertainty -hold $east_pins
 
   # Single distant loads
   # A buffer at the load, as the mend above puts it, leaves the long wire on
@@ -201,6 +212,14 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # beside the notch, clear_notch_sides moves it to the notch's face at the
   # same height, which the route passes on its way west, and the gap at the
   # partitions' clock pin keeps the one whose pin lies in it.
+  # A driver buffer moves the net into a new route, and the incremental
+  # router, with the rest of the wiring held, can take it round partition
+  # 3 or 7 at several times its length, which can cost a path over 100 ps
+  # of setup. A driver through which setup has less than DRIVER_BUFFER_SETUP
+  # (with the margin above) therefore keeps its wire, and the slew limit on
+  # that net stays open.
+  set setup_floor [setting DRIVER_BUFFER_SETUP 150]
+  set kept_wires 0
   set driver_buffer [lindex [get_lib_cells BUFx6f_ASAP7_75t_R] 0]
   set dbu [$block getDbUnitsPerMicron]
   set offset [ord::microns_to_dbu 1.0]
@@ -252,13 +271,18 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
         3 { set y [expr {[$box yMax] + $offset}] }
       }
     }
+    if {[dict get $slew_drivers $name] < $setup_floor} {
+      utl::info FLW 543 [format "%s keeps its wire: setup %.1f ps through it" $name [dict get $slew_drivers $name]]
+      incr kept_wires
+      continue
+    }
     insert_buffer -buffer_cell $driver_buffer -net $net \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name slew_driver_$driver_buffers -net_name slew_driver_net_$driver_buffers
     utl::info FLW 548 "[get_full_name $net]: slew_driver_$driver_buffers beside $name"
     incr driver_buffers
   }
-  utl::info FLW 547 "$driver_buffers buffers put beside the drivers of nets over the slew limit with one load"
+  utl::info FLW 547 "$driver_buffers buffers put beside the drivers of nets over the slew limit with one load, $kept_wires drivers kept their wires for setup"
 
   # Cells that kept their master and place are held while the new and
   # resized ones are legalized. A resized cell held where it stood can
