@@ -76,6 +76,30 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
+# Violations that the router left
+# The route stage's router can end its passes on a violation that it cannot
+# mend, such as an M4 spacing marker between a net and a blockage at the
+# notch's face, which sign-off's routing check fails. Every net that the
+# router's report names is routed again here, like the nets that the ECO
+# touches.
+set route_report [setting ROUTE_DRC $build_dir/6_2_route.drc.rpt]
+if {![file exists $route_report]} {
+  utl::error FLW 537 "$route_report is missing"
+}
+set file [open $route_report]
+set text [read $file]
+close $file
+set route_violations [regexp -all {violation type:} $text]
+set violation_nets {}
+foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 538 "net $name of $route_report is not in the database"
+  }
+  dict set violation_nets $name $net
+}
+utl::info FLW 539 "$route_violations violations left by the router, on [dict size $violation_nets] nets"
+
 # ============================================================================
 # Repair
 # ============================================================================
@@ -102,7 +126,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $route_violations == 0} {
   release_hold_cells $held_delays
   utl::info FLW 540 [format "nothing to route again after %d Vt swaps: worst setup %.1f ps, worst hold %.1f ps" \
     $swaps $setup $hold]
@@ -307,7 +331,7 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   check_placement -verbose
 
   # Wires of every net on a new, resized or moved cell are routed again.
-  set touched {}
+  set touched $violation_nets
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
