@@ -4,10 +4,9 @@
 
 # Hold misses that repair_timing leaves (RSZ-0064) get a delay cell at the
 # endpoint: the smallest of HB1 to HB4 that meets hold there while setup at
-# the same pin stays met. On cluster 15's routed top, repair left
-# u_partition_3/engine_restore_ready at -24.0 ps at FF after 116 buffers; an
-# HB1 at the pin gave +7.7 ps, with setup there 149.2 ps before and 77.7 ps
-# after. Endpoints whose setup slack is under min_setup ps are left alone.
+# the same pin stays met, since repair can leave an endpoint short where no
+# buffer on the path keeps setup elsewhere. Endpoints whose setup slack is
+# under min_setup ps are left alone.
 # Returns the number of cells inserted.
 proc mend_hold {{limit 200} {min_setup 80}} {
   set cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -49,16 +48,14 @@ proc mend_hold {{limit 200} {min_setup 80}} {
 }
 
 # Nets over the slew limit on the extracted wires get buffers near their
-# loads. repair_design decides on estimated wires, and on partition
-# signoff-01 it left a BUFx10 driving 22 XOR inputs spread over 40 by 33 um
-# (u_hint_match/net3381), 334 ps at the loads on the extracted wires,
-# against under 320 on its estimate; cluster 15 kept 9 such pins at SS.
+# loads, since repair_design decides on estimated wires, which can read a
+# wide net under the limit that the extraction reads over it.
 # The loads of each such net are split, across their longer spread, into
 # groups of at most group_size, and each group gets a BUFx4 at the point of
-# its box nearest the driver. At the box's centre, the buffer of a group
-# that spread away from the driver drove its nearer loads back over the
-# wire that fed it (slew_mend_4519192 at x = 470 um for a load at 423 um
-# and a driver at 386 um, signoff-11). Clock nets are left to the tree.
+# its box nearest the driver: at the box's centre, the buffer of a group
+# that spreads away from the driver would drive its nearer loads back over
+# the wire that feeds it. Clock nets are left to the tree,
+# and nets held (dont_touch) keep their wires.
 # Returns the number of buffers inserted.
 proc mend_slew {{group_size 8}} {
   utl::teeStringBegin
@@ -82,7 +79,7 @@ proc mend_slew {{group_size 8}} {
   set count 0
   foreach name [dict keys $nets] {
     set db_net [$block findNet $name]
-    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} {
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net isSpecial] || [$db_net isDoNotTouch]} {
       continue
     }
     set loads {}

@@ -196,11 +196,34 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $route_violations == 0} {
     dict set slew_drivers $name [get_property [sta::find_pin $name] slack_max]
   }
 
+  # A buffer on a net moves the net into a new route, and the incremental
+  # router, with the rest of the wiring held, can take it round partition
+  # 3 or 7 at several times its length, which can cost a path over 100 ps
+  # of setup. A net whose driver has less than SLEW_MEND_SETUP of setup
+  # through it (with the margin above) therefore keeps its wire: the slew
+  # mend, repair_design and the driver buffers below leave it (dont_touch),
+  # and the slew limit on that net stays open.
+  set setup_floor [setting SLEW_MEND_SETUP 150]
+  set kept_nets {}
+  dict for {name slack} $slew_drivers {
+    if {$slack < $setup_floor} {
+      set db_net [sta::sta_to_db_net [[sta::find_pin $name] net]]
+      if {![$db_net isDoNotTouch]} {
+        $db_net setDoNotTouch 1
+        lappend kept_nets $db_net
+      }
+    }
+  }
+  utl::info FLW 536 "[llength $kept_nets] nets over the slew limit or near it keep their wires for setup"
+
   # Nets over the slew limit on the extracted wires get their buffers
   # first, while the extraction is still what the timer reads.
   if {$electrical > 0} {
     utl::info FLW 546 "[mend_slew] buffers put on nets over the slew limit"
     repair_design
+  }
+  foreach db_net $kept_nets {
+    $db_net setDoNotTouch 0
   }
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
   # Hold is judged after the setup repair, which can take delay from a path
@@ -236,13 +259,6 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $route_violations == 0} {
   # beside the notch, clear_notch_sides moves it to the notch's face at the
   # same height, which the route passes on its way west, and the gap at the
   # partitions' clock pin keeps the one whose pin lies in it.
-  # A driver buffer moves the net into a new route, and the incremental
-  # router, with the rest of the wiring held, can take it round partition
-  # 3 or 7 at several times its length, which can cost a path over 100 ps
-  # of setup. A driver through which setup has less than DRIVER_BUFFER_SETUP
-  # (with the margin above) therefore keeps its wire, and the slew limit on
-  # that net stays open.
-  set setup_floor [setting DRIVER_BUFFER_SETUP 150]
   set kept_wires 0
   set driver_buffer [lindex [get_lib_cells BUFx6f_ASAP7_75t_R] 0]
   set dbu [$block getDbUnitsPerMicron]
