@@ -22,6 +22,56 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ============================================================================
+# Wires against blockages
+# ============================================================================
+# The router can end its passes on a wire nearer a blockage, such as the
+# notch's, than the spacing rules allow, which sign-off's routing check
+# fails. Each net that the ECO's router report names alone beside an
+# obstruction is routed again, with a keep-out 0.1 um round the marker on
+# its layer, which goes once the net is routed.
+set block [ord::get_db_block]
+set eco_report [setting ECO_DRC $build_dir/6_3_eco.drc.rpt]
+if {![file exists $eco_report]} {
+  utl::error FLW 553 "$eco_report is missing"
+}
+set file [open $eco_report]
+set text [read $file]
+close $file
+set keepouts {}
+set blocked_nets {}
+set margin [ord::microns_to_dbu 0.1]
+foreach {match srcs x1 y1 x2 y2 layer} [regexp -all -inline \
+    {violation type: [^\n]+\n\s*srcs: ([^\n]*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)} $text] {
+  set names [lsort -unique [regexp -all -inline {net:\S+} $srcs]]
+  if {[string first obstruction: $srcs] < 0 || [llength $names] != 1} {
+    continue
+  }
+  set net [$block findNet [string range [lindex $names 0] 4 end]]
+  if {$net eq "NULL"} {
+    utl::error FLW 554 "net [lindex $names 0] of $eco_report is not in the database"
+  }
+  dict set blocked_nets [$net getName] $net
+  lappend keepouts [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+    [expr {[ord::microns_to_dbu $x1] - $margin}] [expr {[ord::microns_to_dbu $y1] - $margin}] \
+    [expr {[ord::microns_to_dbu $x2] + $margin}] [expr {[ord::microns_to_dbu $y2] + $margin}]]
+}
+utl::info FLW 555 "[dict size $blocked_nets] nets beside an obstruction routed again"
+if {[dict size $blocked_nets] > 0} {
+  global_route -start_incremental
+  dict for {name net} $blocked_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/6_final.blocked.drc.rpt \
+    -droute_end_iter [setting BLOCKED_ROUTE_ITERATIONS 16] -verbose 1
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+}
+
+# ============================================================================
 # Antennas
 # ============================================================================
 # The kit has no diode cell, so a violation is mended by jumpers alone.
