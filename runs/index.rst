@@ -92,6 +92,12 @@ unchecked.
    signoff-12    top        signoff (open)       -45.0     -252   +5.1       0         0       4,872       ``signoff-12-layout-mends.rst``
    signoff-13    partition  signoff PASS         +16.7     0      +5.4       0         0       5,293       ``signoff-13-clock-balance.rst``
    signoff-13    top        signoff (open)       -52.0     -58    -14.3      0         0       4,774       ``signoff-13-clock-balance.rst``
+   cluster-30    top        clock tree           +7.5      0      +6.2       n/a       n/a     n/a         ``signoff-14-tree-branches.rst``
+   cluster-31    top        signoff (stop)       -230.9    -471   -4.3       0         1       n/a         ``signoff-14-tree-branches.rst``
+   cluster-32    top        GDS (stop)           -117.4    -314   -1.2       0         n/a     n/a         ``signoff-14-tree-branches.rst``
+   cluster-33    top        signoff (stop)       -7.0      -13    +6.0       0         1       4,729       ``signoff-14-tree-branches.rst``
+   signoff-14    partition  signoff PASS         +16.7     0      +5.4       0         0       5,293       ``signoff-14-tree-branches.rst``
+   signoff-14    top        signoff (open)       -7.0      -13    +6.0       0         0       4,729       ``signoff-14-tree-branches.rst``
    ============  =========  ===================  ========  =====  =========  ========  ======  ==========  ===============================
 
 Notes on the table:

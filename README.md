@@ -10,37 +10,38 @@ wakeup selection, a bank scheduler and the half-context refill scheme. The
 top routes lookup hints from four lookup engines, arbitrates spills to
 cluster memory and holds the APB registers.
 
-The figures below come from run signoff-13: a fresh clone whose `build/`
-held signoff-12's build as the stage cache, then `make -j 2 signoff` at
-commit 5b688a7. Make redid the top from its placement on and kept the
-partition's stages, synthesis, floorplans and power grids, whose inputs had
-not changed; the partition's sign-off ran again on the same database
-(`runs/signoff-13-clock-balance.rst`). Since 5b688a7 the flow has changed
-only in two log messages of the top's ECO (`flow/csu_cluster/clock_balance.tcl`),
-so a `make` at the current commit runs the top's ECO again from its routed
-database. Figures on paths through an SRAM rest on its typical-only timing
-view and are estimates.
+The figures below come from run signoff-14: a fresh clone whose `build/`
+held signoff-13's build as the stage cache, then `make -j 2 signoff` at
+each commit from 1558a55 to ede9cd7 in turn, each make redoing only the
+stages whose inputs had changed (`runs/signoff-14-tree-branches.rst`). The
+top was redone from its clock tree on; the partition's ECO ran again on its
+changed scripts and wrote the same database, so the partition's stages,
+views and figures are signoff-13's, and its sign-off ran again. A `make` at
+ede9cd7 or later finds every stage current. Figures on paths through an
+SRAM rest on its typical-only timing view and are estimates.
 
 **The partition is signed off**: SIGNOFF PASS, 27 items passed. **The top is
-not signed off**: SIGNOFF OPEN, 25 items passed, with slack, clocks and
-electrical open under their pending rows. The top's setup misses by 52.0 ps
-at SS on partition 3's spill outputs into column 3's stage (3 endpoints),
-its hold by 14.3 ps at FF on one `cluster_request_ready` path, and its port
-skew by 4.2 ps at TT and 10.8 ps at FF on one reset register. The
-partitions' residual skew is within +18.3 ps at SS against 25 ps. Every
-miss is listed in `signoff/pending` with its figure. Release 1.0 is commit
-679f67e, judged by run signoff-07 (`runs/signoff-07-release.rst`), and
-earlier runs are listed in `runs/index.rst`.
+not signed off**: SIGNOFF OPEN, 27 items passed, with slack and electrical open under their
+pending rows (the verdict after the pending list's update, in a sign-off run
+of its own on the same build). The top's setup misses by 7.0 ps at SS on 4
+cluster memory response inputs; its hold is met at every corner (+6.0 ps at
+FF) and its port skew is 24.8 ps against 55.6 ps. The top's clock tree now
+splits branch nets whose loads' arrivals spread by more than 20 ps, the
+ECOs hold the hold delay cells through setup repair, and the stages read
+their SDC on their parasitics. Every miss is listed in `signoff/pending`
+with its figure. Release 1.0 is commit 679f67e, judged by run signoff-07
+(`runs/signoff-07-release.rst`), and earlier runs are listed in
+`runs/index.rst`.
 
-![Partition as routed, run signoff-12, the database that signoff-13 signed off](runs/partition-route.png)
+![Partition as routed, run signoff-12, the database that signoff-14 signed off](runs/partition-route.png)
 
-![Top as routed, run signoff-13; the notch is the dark band at the east edge](runs/cluster-route.png)
+![Top as routed, run signoff-14; the notch is the dark band at the east edge](runs/cluster-route.png)
 
 ## Targets and results
 
-Each row gives the specification's target against run signoff-13's figure.
+Each row gives the specification's target against run signoff-14's figure.
 
-| Target | Specification | Signoff-13 | Source |
+| Target | Specification | Signoff-14 | Source |
 |---|---|---|---|
 | Swap rate, slowest engine | at most 8 cycles a swap | 8.00 | `signoff` bench, both levels |
 | Hint to last refill beat | at most 14 cycles uncontended | 14 | `signoff` bench |
@@ -55,18 +56,18 @@ Each row gives the specification's target against run signoff-13's figure.
 | Partition insertion at SS | 250 ps | 222.5 ps from the clock pin | `check-layout-partition` |
 | Partition stage margins | within 40 ps | placement 28.9 ps, clock tree 30.5, global route 9.8 | `check-layout-partition` |
 | Partition layer RC before routing | within 5% | every layer and the clock wire within 3.9% | `check-layout-partition` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 items passed; open: slack, clocks, electrical | `signoff run` |
-| Top setup at SS, hold at FF | met | -52.0 ps (3 endpoints, u_partition_3/spill_data[25] into column 3's stage, missed); hold -14.3 ps at FF (1 endpoint, cluster_request_ready into the request queue, missed) | `signoff` slack |
-| Top slew at every corner | at most 320 ps | 116 pins over at SS, worst 816.8 ps at an ECO mend buffer (missed) | `signoff` electrical |
-| Top clock edge at TT, port skew | 60 ps, 55.6 ps | 49.9 ps; 55.0 ps at SS, 59.8 ps at TT and 66.4 ps at FF at u_reset_pipeline/reset_first (missed) | `signoff` clocks |
-| Top IR drop | 1.6% | VDD 1.27%, VSS 1.25% | `signoff` ir |
-| Top size | about 15,500 own cells; about 231,000 placed with the 32 SRAMs | 18,496 synthesized, 30,799 standard cells as routed, taps and fill aside | `signoff` size |
-| Top layout check | utilization bounds, RC within 5%, margins within 40 ps, residual skew 25 ps | utilization within its bounds (74.5% to 77.2%); residual skew -1.8 to +18.3 ps at SS; M7 capacitance +5.5%, margins 210.7, 91.5 and 66.9 ps (missed) | `check-layout-cluster` |
-| Flat timing across the hierarchy | met at SS and FF | SS setup -40.9 ps over 15 endpoints (missed; spine to partition -40.9, cluster_request_ready +15.7); FF hold +2.5 ps | `check-flat-sta` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 items passed, after the pending update (the make's own run read FAIL on the port skew row that no longer had a miss to cover); open: slack, electrical | `signoff run` |
+| Top setup at SS, hold at FF | met | -7.0 ps (4 endpoints, cluster_response_data into the return path, missed); hold +6.0 ps at FF, +33.5 at SS, +17.1 at TT | `signoff` slack |
+| Top slew at every corner | at most 320 ps | 65 pins over at SS, 37 at TT, 80 at FF, worst 691.1 ps at an ECO mend buffer (missed) | `signoff` electrical |
+| Top clock edge at TT, port skew | 60 ps, 55.6 ps | 44.6 ps; 24.8 ps | `signoff` clocks |
+| Top IR drop | 1.6% | 1.03% | `signoff` ir |
+| Top size | about 15,500 own cells; about 231,000 placed with the 32 SRAMs | 18,496 synthesized, 30,469 standard cells as routed, taps and fill aside | `signoff` size |
+| Top layout check | utilization bounds, RC within 5%, margins within 40 ps, residual skew 25 ps | utilization 75.9% within its bounds; every layer's RC within 2.4%; residual skew -14.4 to +19.6 ps at SS; margins 224.4, 51.0 and 44.6 ps (missed) | `check-layout-cluster` |
+| Flat timing across the hierarchy | met at SS and FF | SS setup -2.9 ps over 2 endpoints, spine to partition (missed); FF hold -6.5 ps over 13 endpoints, partition to spine (missed) | `check-flat-sta` |
 | Scan shift, every chain of the final netlists | passes | partition passes (4 chains, 5,229 flops); top passes (5 chains, 5,791 flops) | `check-scan-final-partition`, `check-scan-final-cluster` |
 | Four-state reset of the final netlists | no control output unknown | partition passes; top passes | `check-reset-netlist-partition`, `check-reset-netlist-cluster` |
-| SLVT share | at most 28% | partition 2.6%, top 2.6%, 2.6% overall | `check-layout-partition`, `check-layout-cluster` |
-| Power at TT | reported | 29.6 mW a partition, 244.1 mW a cluster (estimates) | `signoff` power |
+| SLVT share | at most 28% | partition 2.6%, top 2.5%, 2.6% overall | `check-layout-partition`, `check-layout-cluster` |
+| Power at TT | reported | 29.6 mW a partition, 243.4 mW a cluster (estimates) | `signoff` power |
 
 The RTL has changed twice since its freeze at
 commit 5b0619f: in the request queue (run rtl-01) and in the partition's
